@@ -1,0 +1,416 @@
+Arete-DM implementation plan
+============================
+
+Arete-DM is the distribution matcher and dematcher of one slice of a 1.6T
+coherent DSP. The DSP carries twelve slices, and each one shapes and
+unshapes the PS-64QAM or PS-16QAM amplitudes of a twelfth of the line in
+both directions at once. The block is a single flat level, ``arete_dm``,
+built in ASAP7 at 1.41 GHz with about 85,000 placed instances and 24 SRAM
+macros. It implements the hierarchical lookup-table matcher of Yoshida et
+al., "FPGA implementation of distribution matching and dematching"
+(sections 1 and 2), with its partial decodability and its amplitude
+histogram. The paper's source generator, error insertion and bit flipping
+are test equipment and are not part of the block.
+
+What the ports and registers do is specified in the Arete-DM interface
+specification. This document covers how the block is built: units,
+pipeline, clocks, floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - function
+   * - ``dm_tx_gearbox``
+     - 1
+     - cuts 128-bit payload beats into ``P``-bit words, one word a cycle
+   * - ``dm_tx_dispatch``
+     - 1
+     - sends words to the lanes in round-robin order over a registered
+       broadcast bus
+   * - ``dm_fwd_engine``
+     - L
+     - payload unpacker, top request, 4 middle and 16 bottom reads, amplitude
+       word assembly, two-word input and one-word output buffers
+   * - ``dm_tx_collector``
+     - 1
+     - returns amplitude words in dispatch order to the egress register
+   * - ``dm_tx_histogram``
+     - 1
+     - four 48-bit saturating level counters on the egress beats
+   * - ``dm_rx_dispatch``
+     - 1
+     - sends amplitude words to the lanes in round-robin order
+   * - ``dm_inv_engine``
+     - L
+     - 16 bottom and 4 middle reads, top request, bit packer, invalid flags
+   * - ``dm_rx_collector``, ``dm_rx_gearbox``
+     - 1
+     - payload words in dispatch order, packed densely into 128-bit beats
+   * - ``dm_rx_counters``
+     - 1
+     - 48-bit saturating counters of invalid entries and length errors
+   * - ``dm_top_fwd_table``, ``dm_top_inv_table``
+     - 1 each
+     - 256 x 8 and 256 x 9 flop arrays, each with one read port behind a
+       round-robin arbiter (``dm_top_arbiter``) over the L lanes
+   * - ``dm_axil_slave``, ``dm_regs``, ``dm_table_loader``
+     - 1
+     - AXI4-Lite slave, control and format registers, pipelined table bus
+   * - ``dm_clock_reset``
+     - 1
+     - clock divider, test clock mux, forwarded AXI clock, reset
+       synchronizers
+
+L is the parameter ``LANES`` in ``dm_pkg``. The plan is 12 lanes; 8 to 13
+are accepted after trial synthesis. A lane (``dm_lane``) holds one forward
+engine with a 256x32 SRAM (``fakeram7_256x32``) and one inverse engine with
+a 256x64 SRAM (``fakeram_256x64``). Every lane holds the same tables. The
+SRAMs, clock gates, synchronizers and the test clock mux sit behind the
+wrappers ``dm_fwd_ram``, ``dm_inv_ram``, ``dm_clock_gate``, ``dm_sync`` and
+``dm_clock_mux``.
+
+The forward SRAM packs four 8-bit entries into each 32-bit word, so the
+eight middle and bottom class tables share 1,024 entries with 10-bit bases.
+The inverse SRAM is addressed by an 8-bit pattern, and each word holds the
+bottom and the middle inverse entry of that pattern side by side.
+
+The kit's SRAM model drives unknown read data after a cycle without a read
+and ORs a write into the old word. The engines therefore use read data only
+in the cycle after the read, and the project's own simulations use a model
+with the same pins that replaces the word on a write.
+
+Rates
+-----
+
+Each lane's SRAM has one port, and its engine reads it every cycle while
+words are queued. A word takes 20 reads in each direction, so a lane
+finishes one word every 20 cycles. With 12 lanes each direction carries
+0.6 words a cycle:
+
+* 0.6 x 64 = 38.4 amplitudes a cycle, the specification's figure;
+* 0.6 x 112 = 67.2 payload bits a cycle at ``P = 112``, against 128 bits
+  that a payload bus can carry;
+* 0.6 amplitude words a cycle, against one that an amplitude bus can carry.
+
+Each top table sees 0.6 requests a cycle from 12 lanes. The forward engine
+asks for the top entry of its next word while the current word is still
+being read, which hides up to 11 cycles of arbitration.
+
+Latency
+-------
+
+Latency is counted per output beat, as the interface specification defines
+it. The ingress handshake loads the ingress register, and the egress
+register presents its beat one cycle after it is loaded, so the latency is
+the number of register stages plus one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TX stage
+     - registers
+     - RX stage
+     - registers
+   * - gearbox
+     - 1
+     - dispatch bus into the lane
+     - 1
+   * - dispatch bus into the lane
+     - 1
+     - 16 bottom and 4 middle read addresses
+     - 20
+   * - top arbitration, table read at the table
+     - 2
+     - SRAM access of the last read
+     - 1
+   * - 4 middle and 16 bottom read addresses
+     - 20
+     - top request
+     - 1
+   * - SRAM access of the last read
+     - 1
+     - top arbitration, table read into the packer
+     - 2
+   * - amplitude word
+     - 1
+     - collector and gearbox
+     - 1
+   * - collector into the egress register
+     - 1
+     - egress register
+     - 1
+   * - total (latency 28)
+     - 27
+     - total (latency 28)
+     - 27
+
+The TX gearbox hands out one word a cycle. When one payload beat completes
+two words (``P`` of 64 or more) the second waits one cycle, and when it
+completes three (``P`` of 43 to 63) the third waits two. The TX worst case
+is therefore 30 cycles. Below 43 bits a beat could complete four words and
+the last would wait past the limit, so ``PAYLOAD_BITS`` refuses such
+values. The RX packer may use the two cycles between 28 and 30 to place
+the groups after the last flag is known.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - port ``clk``
+     - 709 ps (10 ns in shift)
+     - datapath, lanes, tables, monitors, registers, table loader
+   * - ``axil_clk``
+     - divide-by-2 register of ``core_clk``, defined on the test clock mux
+       after it
+     - 1,418 ps
+     - AXI4-Lite slave
+   * - ``axil_aclk``
+     - output port, generated from ``axil_clk``
+     - 1,418 ps
+     - forwarded to the AXI4-Lite master
+
+The two internal clocks come from one source, so their crossings are timed
+paths without synchronizers. Every signal that crosses is a register output
+that is held for at least one ``axil_clk`` cycle. The AXI4-Lite port
+budgets count from the forwarded clock at its pin, and the pin is balanced
+with the AXI registers so that the master sees their edge.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and each passes a two-stage
+synchronizer clocked by ``core_clk``. ASAP7 scan flops have no
+asynchronous reset, so every reset then acts synchronously.
+
+* The core reset comes straight from its synchronizer.
+* The AXI reset is made in the core domain from the synchronized
+  ``axil_rst_n`` and is held until the divider has produced four
+  ``axil_clk`` edges after release. Without this, a power-on in which both
+  resets are released in the same cycle could leave the AXI synchronizer
+  and slave at their random power-on state, because ``axil_clk`` has no
+  edges while the divider is cleared.
+* The divider is cleared only while both synchronized resets are asserted
+  (power-on), so ``axil_clk`` keeps running through a reset of either
+  domain alone. The same condition resets the format registers and
+  ``LANE_SEL``.
+* ``CTRL.run`` is cleared by the core reset. A host that resets the core
+  domain sets ``run`` again.
+
+What each reset does at the ports is in the interface specification
+(Clocks and resets). The AXI slave accepts a write only with its address
+and data together, so a core reset never finds half of a write. Requests
+from the slave to the core domain carry a tag that changes with every
+request and every AXI reset, so a response that returns after an AXI reset
+is dropped.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, ``core_clk`` runs at 100 MHz from the same pin, the AXI
+domain runs on ``core_clk`` through the test clock mux, and every clock gate
+is open through its test enable. The design has 32 scan chains,
+``scan_in[31:0]`` to ``scan_out[31:0]``, of about 750 flops each, stitched
+by location within each clock leaf group. Every flop except the first stage
+of each synchronizer and the divider is on a chain. The flow's constraints
+leave ``scan_en`` and ``test_mode`` free so that shift paths get hold
+repair, and the sign-off modes hold them by case analysis.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - budget (input or output delay)
+   * - ``tx_pay_*``, ``rx_pay_*``
+     - west
+     - 285 ps
+   * - ``tx_amp_*``, ``rx_amp_*``
+     - east
+     - 355 ps
+   * - ``axil_*``
+     - south
+     - 640 ps, against ``axil_aclk`` at its pin
+   * - ``clk``, ``rst_n``, ``axil_rst_n``, ``scan_*``, ``test_mode``
+     - south, ``clk`` at the southwest corner
+     - 285 ps in func, 2 ns in shift
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+5 fF. Minimum input and output delays are 0. In shift every port has 2 ns,
+20% of the shift period. Budgets count from the mean clock arrival at the
+registers.
+
+Timing margins
+--------------
+
+The targets are SS, 0.63 V, 100 C with 5% OCV on cells and nets, 10% on the
+SRAMs' typical-only views, 21 ps setup uncertainty and 5 ps hold
+uncertainty (10 ps for B0). Hold is also met at FF.
+
+The tightest path class is the SRAM read loop of each engine. At 709 ps
+it leaves this much for the wire and one level of decode between the
+SRAM's read data and the next address flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 709
+   * - SRAM access, 218 ps typical plus the 10% derate
+     - -240
+   * - setup of the capturing flop
+     - -30
+   * - setup uncertainty
+     - -21
+   * - OCV on the unshared clock path, 5% of about 350 ps of insertion
+       delay, both edges
+     - -20
+   * - left for wire and decode
+     - 398
+
+SRAM inputs are driven straight from flops placed at the pins, and read
+data goes into flops or through at most one level of decode into the next
+read's address flop. The ready inputs ``tx_amp_ready`` and ``rx_pay_ready``
+arrive 355 ps and 285 ps into the cycle, so both are registered at the edge
+behind a skid buffer and reach the lanes one cycle later.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4:1 with the long side north-south.
+It is fixed at RTL freeze from a placed design with its clock tree at 62%
+utilization (cells, taps and macros over the core). The first estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 12 x ``fakeram7_256x32`` (8.36 x 42 um)
+     - 4,213
+   * - 12 x ``fakeram_256x64`` (16.72 x 42 um)
+     - 8,427
+   * - about 23,700 scan flops (``SDFHx1``, 1.35 x 0.27 um)
+     - 8,600
+   * - about 59,000 other cells
+     - 4,400
+   * - clock gates, clock tree, hold buffers and repair, 20% over synthesis
+     - 2,600
+   * - total, at 62%
+     - core of about 45,500
+
+That gives a core of about 180 um by 254 um. The regions below are
+placement guides, not fences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - south band
+     - 15 um along the south edge
+     - AXI slave, registers, loader head, clock and reset, histogram and
+       counters
+   * - west band
+     - 7 um above the south band
+     - TX ingress, gearbox and dispatch head, RX collector tail and gearbox
+   * - east band
+     - 4 um above the south band
+     - TX collector and egress, RX ingress and dispatch head
+   * - centre band
+     - 24 um across the lane array at mid height
+     - top forward table (west half), top inverse table (east half),
+       arbiters
+   * - lane tiles
+     - 3 columns by 4 rows of about 56 x 54 um, two rows south and two
+       north of the centre band
+     - one lane each
+
+In a tile the forward SRAM stands at the west side, mirrored (MY) so that
+its pins face east, and the inverse SRAM at the east side in R0 with its
+pins facing west. The lane logic sits between the two pin edges. Next
+tiles put their macros back to back, where there are no pins. Macros take
+only R0, MY, MX and R180, lie on the placement grid with a 2 um halo, and
+facing pin edges are at least 20 um apart. Pins are on M4 and M6 on the
+west and east edges and on M5 on the south edge. Signals route on M1 to M7,
+and M8 and M9 carry power.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, where the DSP's clock spine ends.
+A trunk of SLVT buffers, placed by script on M6 and M7 with double width
+and spacing, runs from the pin to the centre of the lane array. An H-tree
+then feeds one tap in each tile and band, so that registers near the pin go
+through the same tree as the far lanes. Under each tap every leaf group
+hangs behind a clock gate at the same depth, and a free group gets a
+matched gate that is always on, because a gate adds 60 to 75 ps at SS. Each
+SRAM clock pin (25 fF) gets its own buffer off the tap, timed to reach the
+SRAM about 15 ps ahead of its launching flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - insertion (ps)
+     - skew share (ps)
+   * - trunk to the centre
+     - 140
+     - 25, with the H-tree
+   * - H-tree to the taps
+     - 110
+     - 
+   * - gate stage and leaves
+     - 100
+     - 20 gates, 15 leaves
+   * - total
+     - 350 (limit 380)
+     - 60 (limit 60)
+
+The divider is clocked from the first trunk buffer at the corner, and its
+own tree is delayed so that the AXI registers and the ``axil_aclk`` pin
+arrive within 30 ps of the core registers' mean, under the 450 ps limit for
+the divided clock.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpin rails, M5 vertical and M6 horizontal
+straps, sparse M7 straps, and M8 horizontal and M9 vertical top straps that
+carry the block pins. Over the macros the M5 straps meet the SRAMs' M4
+supply pins. Static IR drop is at most 3% of the supply on each rail at SS,
+with 3.0 mW per 256x64 macro and 2.0 mW per 256x32 macro added to the cell
+power. The block's share of the die's drop is that 3%.
+
+B0 ECO
+------
+
+The B0 stepping raises the hold uncertainty to 10 ps and lowers the data
+transition limit to 75 ps. A script on the A0 routed database adds,
+resizes or moves at most 3% of the instances (about 2,550) and leaves the
+clock tree, macros, pins and power grid unchanged. Setup WNS stays at or
+above zero with 21 ps of uncertainty. The 1,392 SRAM input pins and the
+scan links are built from a few patterns, so their hold slacks bunch, and a
+5 ps step can move many of them across zero at once. A B0 trial on the
+first routed A0 database counts the endpoints that fail hold at 10 ps and
+the nets over 75 ps, and the A0 flow's repair margins are set from that
+count so that the B0 script stays inside 3% while A0 keeps its hold buffers
+under 7% of the cell area.
