@@ -1,0 +1,218 @@
+// AXI4-Lite slave
+
+module dm_axil_slave (
+  input  logic        axil_clk,
+  input  logic        axil_rst,
+  input  logic        core_rst,
+  input  logic        test_en,
+
+  input  logic        axil_awvalid,
+  output logic        axil_awready,
+  input  logic [15:0] axil_awaddr,
+  input  logic [2:0]  axil_awprot,
+  input  logic        axil_wvalid,
+  output logic        axil_wready,
+  input  logic [31:0] axil_wdata,
+  input  logic [3:0]  axil_wstrb,
+  output logic        axil_bvalid,
+  input  logic        axil_bready,
+  output logic [1:0]  axil_bresp,
+  input  logic        axil_arvalid,
+  output logic        axil_arready,
+  input  logic [15:0] axil_araddr,
+  input  logic [2:0]  axil_arprot,
+  output logic        axil_rvalid,
+  input  logic        axil_rready,
+  output logic [31:0] axil_rdata,
+  output logic [1:0]  axil_rresp,
+
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [15:0] req_addr,
+  output logic [31:0] req_wdata,
+  output logic [1:0]  req_tag,
+  input  logic [1:0]  rsp_tag,
+  input  logic [31:0] rsp_data,
+  input  logic        rsp_error
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_ACCEPT,
+    READ_ACCEPT,
+    REQUEST,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } state_t;
+
+  state_t      state;
+  state_t      next_state;
+  logic        write_waiting;
+  logic        read_waiting;
+  logic        write_error;
+  logic        read_error;
+  logic        response_arrived;
+  logic        next_error;
+  logic        last_was_read;
+  logic        reset_seen;
+  logic        response_error;
+  logic        load_request;
+  logic        load_read_data;
+  logic        request_clk;
+  logic        read_data_clk;
+
+  // Ignore the protection bits
+  logic        unused_prot;
+  assign unused_prot = ^{axil_awprot, axil_arprot};
+
+  // Decode the waiting transfers
+  assign write_waiting = axil_awvalid && axil_wvalid;
+  assign read_waiting = axil_arvalid;
+  assign write_error = axil_wstrb != 4'b1111 || axil_awaddr[1:0] != 2'b00;
+  assign read_error = axil_araddr[1:0] != 2'b00;
+  assign response_arrived = rsp_tag == req_tag;
+
+  // Choose the next state
+  always_comb begin
+    next_state = state;
+    next_error = response_error;
+    case (state)
+      IDLE: begin
+        if (core_rst) begin
+          next_state = IDLE;
+        end else if (write_waiting && (!read_waiting || last_was_read)) begin
+          next_state = WRITE_ACCEPT;
+        end else if (read_waiting) begin
+          next_state = READ_ACCEPT;
+        end
+      end
+      WRITE_ACCEPT: begin
+        if (core_rst || write_error) begin
+          next_state = WRITE_RESPONSE;
+          next_error = 1'b1;
+        end else begin
+          next_state = REQUEST;
+        end
+      end
+      READ_ACCEPT: begin
+        if (core_rst || read_error) begin
+          next_state = READ_RESPONSE;
+          next_error = 1'b1;
+        end else begin
+          next_state = REQUEST;
+        end
+      end
+      REQUEST: begin
+        if (core_rst || response_arrived) begin
+          next_state = req_write ? WRITE_RESPONSE : READ_RESPONSE;
+          next_error = core_rst || rsp_error;
+        end
+      end
+      WRITE_RESPONSE: begin
+        if (axil_bready) begin
+          next_state = IDLE;
+        end
+      end
+      READ_RESPONSE: begin
+        if (axil_rready) begin
+          next_state = IDLE;
+        end
+      end
+      default: begin
+        next_state = IDLE;
+      end
+    endcase
+  end
+
+  // Register the state and the handshake outputs
+  always_ff @(posedge axil_clk) begin
+    if (axil_rst) begin
+      state <= IDLE;
+      axil_awready <= 1'b0;
+      axil_wready <= 1'b0;
+      axil_arready <= 1'b0;
+      axil_bvalid <= 1'b0;
+      axil_rvalid <= 1'b0;
+      req_valid <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      state <= next_state;
+      axil_awready <= next_state == WRITE_ACCEPT;
+      axil_wready <= next_state == WRITE_ACCEPT;
+      axil_arready <= next_state == READ_ACCEPT;
+      axil_bvalid <= next_state == WRITE_RESPONSE;
+      axil_rvalid <= next_state == READ_RESPONSE;
+      req_valid <= next_state == REQUEST;
+      response_error <= next_error;
+    end
+  end
+
+  assign axil_bresp = {response_error, 1'b0};
+  assign axil_rresp = {response_error, 1'b0};
+
+  // Alternate between writes and reads, writes first after either reset
+  always_ff @(posedge axil_clk) begin
+    if (axil_rst || core_rst) begin
+      last_was_read <= 1'b1;
+    end else if (state == WRITE_ACCEPT) begin
+      last_was_read <= 1'b0;
+    end else if (state == READ_ACCEPT) begin
+      last_was_read <= 1'b1;
+    end
+  end
+
+  // Step the request tag
+  // Clear the tag during a core reset, as the core clears its own copy. Step
+  // it on every request and on entry to an AXI reset, so that a late response
+  // to a request from before the reset never matches.
+  always_ff @(posedge axil_clk) begin
+    reset_seen <= axil_rst;
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (core_rst) begin
+      req_tag <= 2'd0;
+    end else if (axil_rst) begin
+      if (!reset_seen) begin
+        req_tag <= req_tag + 2'd1;
+      end
+    end else if (next_state == REQUEST && state != REQUEST) begin
+      req_tag <= req_tag + 2'd1;
+    end
+  end
+
+  // Capture the accepted transfer
+  assign load_request = state == WRITE_ACCEPT || state == READ_ACCEPT;
+
+  dm_clock_gate u_gate_request (
+    .clk     (axil_clk),
+    .en      (load_request),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_write <= state == WRITE_ACCEPT;
+    req_addr <= state == WRITE_ACCEPT ? axil_awaddr : axil_araddr;
+    req_wdata <= axil_wdata;
+  end
+
+  // Capture the read data
+  assign load_read_data = next_state == READ_RESPONSE && state != READ_RESPONSE;
+
+  dm_clock_gate u_gate_read_data (
+    .clk     (axil_clk),
+    .en      (load_read_data),
+    .test_en (test_en),
+    .gclk    (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (next_error) begin
+      axil_rdata <= '0;
+    end else begin
+      axil_rdata <= rsp_data;
+    end
+  end
+
+endmodule
