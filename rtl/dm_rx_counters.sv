@@ -18,6 +18,8 @@ module dm_rx_counters (
 );
 
   logic             reset_or_clear;
+  logic [3:0]       carries;
+  logic             carry_any;
   logic             add_valid;
   logic [3:0][4:0]  increment;
   logic [3:0][47:0] counter_read;
@@ -53,7 +55,7 @@ module dm_rx_counters (
   // Add into the low halves and carry into the high halves a cycle later
   dm_clock_gate u_low_gate (
     .clk     (clk),
-    .en      (add_valid | reset_or_clear),
+    .en      (add_valid | carry_any | reset_or_clear),
     .test_en (test_en),
     .gclk    (low_clk)
   );
@@ -72,9 +74,11 @@ module dm_rx_counters (
       if (reset_or_clear) begin
         low <= '0;
         carry <= 1'b0;
-      end else begin
+      end else if (add_valid) begin
         low <= low_sum[23:0];
         carry <= low_sum[24];
+      end else begin
+        carry <= 1'b0;
       end
     end
 
@@ -97,9 +101,14 @@ module dm_rx_counters (
       end
     end
 
+    assign carries[n] = carry;
+
     // Read the value with its pending carry
     assign counter_read[n] = (full | (carry & (&high))) ? '1 : {high + 24'(carry), low};
   end
+
+  // Clear each carry in the cycle after it is taken into the high half
+  assign carry_any = |carries;
 
   // Copy every counter in one cycle
   dm_clock_gate u_snapshot_gate (

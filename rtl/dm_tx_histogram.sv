@@ -29,6 +29,8 @@ module dm_tx_histogram (
   logic        low_clk;
   logic        snapshot_clk;
   logic        reset_or_clear;
+  logic [3:0]  carries;
+  logic        carry_any;
 
   assign reset_or_clear = rst | clear;
 
@@ -107,7 +109,7 @@ module dm_tx_histogram (
   // Add into the low halves and carry into the high halves a cycle later
   dm_clock_gate u_low_gate (
     .clk     (clk),
-    .en      (count_valid | reset_or_clear),
+    .en      (count_valid | carry_any | reset_or_clear),
     .test_en (test_en),
     .gclk    (low_clk)
   );
@@ -126,9 +128,11 @@ module dm_tx_histogram (
       if (reset_or_clear) begin
         low <= '0;
         carry <= 1'b0;
-      end else begin
+      end else if (count_valid) begin
         low <= low_sum[23:0];
         carry <= low_sum[24];
+      end else begin
+        carry <= 1'b0;
       end
     end
 
@@ -151,9 +155,14 @@ module dm_tx_histogram (
       end
     end
 
+    assign carries[level] = carry;
+
     // Read the value with its pending carry
     assign counter_read[level] = (full | (carry & (&high))) ? '1 : {high + 24'(carry), low};
   end
+
+  // Clear each carry in the cycle after it is taken into the high half
+  assign carry_any = |carries;
 
   // Copy every counter in one cycle
   dm_clock_gate u_snapshot_gate (
