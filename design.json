@@ -28,22 +28,63 @@
     "rtl/arete_dm.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.709, "target_ns": 0.709}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "arete_dm_tb",
-    "files": ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram_256x64.sv", "tb/arete_dm_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/arete_dm_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ps16 +seed=3",
+      "+test=ps16 +seed=4 +case=ps16_p43",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=ps64_p112",
+      "+test=tables",
+      "+test=errors",
+      "+test=resets",
+      "+test=control",
+      "+test=wide"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -273,8 +273,14 @@ the last input beat whose data the output beat holds, to the first cycle in
 which the output beat is valid. It is at most 30 cycles in each direction
 when the output is ready and no two lanes ask a top table in the same
 cycle. An RX payload beat can hold bits of up to three words and leaves
-after the last of them has arrived. A lone word that does not complete a
-beat leaves only with the next words or a ``FLUSH``.
+after the last of them has arrived (four words when ``P`` is below 64). A
+lone word that does not complete a beat leaves only with the next words or a
+``FLUSH``.
+
+Each lane finishes one word every 20 cycles, so with L lanes each direction
+sustains ``64 L / 20`` amplitudes per cycle. The latency bound holds when
+words enter at most one a cycle and at most L in any 20 cycles, because no
+two lanes then ask a top table in the same cycle.
 
 Control
 -------
@@ -376,7 +382,9 @@ gearbox bits of a partial beat. Their sizes are in ``STATUS``.
   ``run`` = 0 and ``idle`` = 1, and does nothing without a residue.
 * ``SOFT_RESET`` empties the datapath as a core reset does, including both
   gearbox residues, and keeps ``run``, the other registers, the counters and
-  the tables. The bit clears itself.
+  the tables. The bit clears itself. The soft reset lasts 4 cycles of
+  ``clk`` and touches no register or table, so the next transfer can follow
+  at once.
 
 Tables
 ~~~~~~
@@ -403,11 +411,13 @@ Tables
      - inverse SRAM word ``w``, bits 63 to 32
      - ``[31:0]``
 
-Table writes go to every lane. A write of a low half of the inverse SRAM
+Bits above an entry read 0 and are ignored on write. Table writes go to
+every lane. A write of a low half of the inverse SRAM
 is held in a staging register, and a write of a high half writes the whole
 word, with the staged low half, to every lane. Table reads return the
 entry of the lane in ``LANE_SEL``, and each inverse SRAM half is read on
-its own. Top tables and SRAMs have no reset.
+its own. Top tables and SRAMs have no reset and keep their contents
+through every reset while the supply is on.
 
 Errors
 ~~~~~~
@@ -466,7 +476,12 @@ coincide with every other rising edge of ``clk``. It stops only while both
 resets are asserted together.
 
 Each reset is synchronized to ``clk`` inside the block and then acts
-synchronously. Hold a reset low for at least 8 cycles of ``clk``.
+synchronously. Hold a reset low for at least 8 cycles of ``clk``. A reset
+takes effect at the ports at most 4 cycles of ``clk`` after its pin is first
+sampled low, and transfers taken before that are discarded by it. The
+``axil_aclk`` count of the AXI reset starts when the pin is sampled high:
+the slave takes no transfer at the first four rising edges of ``axil_aclk``
+after that.
 
 .. list-table::
    :header-rows: 1
