@@ -1,0 +1,11 @@
+# Tool command lines
+
+# Synthesis reads its settings from the environment that the Makefile exports.
+SYNTH_TOOL := gatesyn
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route runs the OpenROAD scripts under flow/.
+PNR_TOOL := laypnr
+PNR = $(PNR_TOOL) -exit
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; poppy --version; eqcheck --version
