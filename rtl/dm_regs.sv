@@ -389,13 +389,21 @@ module dm_regs #(
           fmt_top_width <= op_wdata[3:0];
         end
         SEL_MID: begin
-          fmt_mid_base[10*class_index +: 10] <= op_wdata[9:0];
-          fmt_mid_width[4*class_index +: 4] <= op_wdata[19:16];
-          fmt_mid_span[7*class_index +: 7] <= op_wdata[30:24];
+          for (int c = 0; c < 4; c++) begin
+            if (class_index == 2'(c)) begin
+              fmt_mid_base[10*c +: 10] <= op_wdata[9:0];
+              fmt_mid_width[4*c +: 4] <= op_wdata[19:16];
+              fmt_mid_span[7*c +: 7] <= op_wdata[30:24];
+            end
+          end
         end
         SEL_BOT: begin
-          fmt_bot_base[10*class_index +: 10] <= op_wdata[9:0];
-          fmt_bot_width[4*class_index +: 4] <= op_wdata[19:16];
+          for (int c = 0; c < 4; c++) begin
+            if (class_index == 2'(c)) begin
+              fmt_bot_base[10*c +: 10] <= op_wdata[9:0];
+              fmt_bot_width[4*c +: 4] <= op_wdata[19:16];
+            end
+          end
         end
         default: begin
         end

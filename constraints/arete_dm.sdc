@@ -1,0 +1,56 @@
+# Arete-DM functional clocks and interfaces
+
+# Core clock
+create_clock -name core_clk -period 709 [get_ports clk]
+
+# AXI clock and its forwarded copy
+source constraints/axil_clock.sdc
+create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 $axil_clock_pin
+create_generated_clock -name axil_aclk -source $axil_clock_pin -master_clock axil_clk -divide_by 1 [get_ports axil_aclk]
+
+# Clock margins
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+source constraints/environment.sdc
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set axil_reference [at_mean_arrival axil_aclk]
+
+# West edge, framer side
+set west_inputs [get_ports {tx_pay_valid tx_pay_data[*] rx_pay_ready}]
+set west_outputs [get_ports {tx_pay_ready rx_pay_valid rx_pay_data[*]}]
+set_input_delay {*}$core_reference -max 285 $west_inputs
+set_input_delay {*}$core_reference -min 0 $west_inputs
+set_output_delay {*}$core_reference -max 285 $west_outputs
+set_output_delay {*}$core_reference -min 0 $west_outputs
+
+# East edge, FEC side
+set east_inputs [get_ports {rx_amp_valid rx_amp_data[*] tx_amp_ready}]
+set east_outputs [get_ports {rx_amp_ready tx_amp_valid tx_amp_data[*]}]
+set_input_delay {*}$core_reference -max 355 $east_inputs
+set_input_delay {*}$core_reference -min 0 $east_inputs
+set_output_delay {*}$core_reference -max 355 $east_outputs
+set_output_delay {*}$core_reference -min 0 $east_outputs
+
+# South edge, AXI4-Lite on the forwarded clock
+set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_awprot[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
+    axil_bready axil_arvalid axil_araddr[*] axil_arprot[*] axil_rready}]
+set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready
+    axil_rvalid axil_rdata[*] axil_rresp[*]}]
+set_input_delay {*}$axil_reference -max 640 $axil_inputs
+set_input_delay {*}$axil_reference -min 0 $axil_inputs
+set_output_delay {*}$axil_reference -max 640 $axil_outputs
+set_output_delay {*}$axil_reference -min 0 $axil_outputs
+
+# South edge, resets and test
+# axil_rst_n falls under the AXI port budget by its name, which is the larger one.
+set_input_delay {*}$core_reference -max 640 [get_ports axil_rst_n]
+set_input_delay {*}$core_reference -min 0 [get_ports axil_rst_n]
+set test_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core_reference -max 285 $test_inputs
+set_input_delay {*}$core_reference -min 0 $test_inputs
+set_output_delay {*}$core_reference -max 285 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]

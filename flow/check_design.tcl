@@ -1,0 +1,76 @@
+# Arete-DM constraint, placement and supply check
+
+source flow/settings.tcl
+foreach lib $liberty(slow) {
+    read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+read_sdc $::env(FLOW_SDC)
+
+# Apply a damaged case on top of the layout
+if {[info exists ::env(CHECK_CASE)]} {
+    puts "Case: $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
+set failed 0
+proc result {ok name detail} {
+    global failed
+    if {!$ok} {
+        incr failed
+    }
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+}
+
+# Unconstrained endpoints, apart from the forwarded clock's own port
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+    }
+}
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+set open {}
+set listing 0
+foreach line [split $report \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+        set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)} $line -> endpoint]} {
+        if {![dict exists $clock_ports $endpoint]} {
+            lappend open $endpoint
+        }
+    } else {
+        set listing 0
+    }
+}
+result [expr {![llength $open]}] constrained \
+    [expr {[llength $open] ? "[llength $open] unconstrained endpoints, such as [lrange $open 0 4]" : "every endpoint has a constraint"}]
+
+# Supplies: every supply pin on its net
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+result [expr {![llength $loose]}] supplies \
+    [expr {[llength $loose] ? "[llength $loose] supply pins unconnected, such as [lrange $loose 0 4]" : "every supply pin is connected"}]
+# The grid trace takes about a minute a net, so damaged cases that aim elsewhere may leave it out.
+set check_grid [expr {[info exists ::env(CHECK_GRID)] ? $::env(CHECK_GRID) : 1}]
+foreach net [expr {$check_grid ? {VDD VSS} : {}}] {
+    set ok [expr {![catch {check_power_grid -net $net} message] && $message == 1}]
+    result $ok grid_$net [expr {$ok ? "$net is in one piece" : "$net falls apart: $message"}]
+}
+
+# Legal placement, macros included
+result [expr {![catch {check_placement -verbose} message]}] placement \
+    [expr {$message eq "" ? "every instance is legal" : $message}]
+
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,124 @@
+# Arete-DM flow settings
+
+# Kit
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram7_256x32 fakeram_256x64}
+set vt_flavours {L R SL}
+
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# Liberty by corner, macros last because the first file sets the units
+set liberty_dates {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach {corner tag} {slow SS fast FF typical TT} {
+    set libs {}
+    foreach flavour $vt_flavours {
+        set vt ${flavour}VT
+        dict for {group date} $liberty_dates {
+            set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+            lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.$suffix
+        }
+    }
+    foreach master $macro_masters {
+        lappend libs $platform_dir/lib/NLDM/$master.lib
+    }
+    set liberty($corner) $libs
+}
+set flow_corners {slow fast}
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and the fractional-drive cells crowd the pins.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# Synthesis
+set synth_threads 8
+set synth_effort high
+set synth_slvt_share_max 0.35
+
+# Floorplan
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+# Macro corners snap to 2.16 um in y so that the SRAM pins sit on M4 tracks.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set core_margin 2.16
+# The core holds the placed design at 62% utilization, at 1.4:1, until RTL freeze fixes it.
+set core_width 190.0
+set core_height 268.0
+set band_south 15.0
+set band_west 7.0
+set band_east 4.0
+set band_centre 24.0
+set tile_columns 3
+set tile_rows 4
+set macro_halo 2.0
+set pin_channel_min 20.0
+
+# Pins
+set pin_layers_west {M4 M6}
+set pin_layers_east {M4 M6}
+set pin_layers_south {M5}
+set clock_pin_offset 3.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set signal_top_layer M7
+
+# Power grid, widths and pitches in um
+set grid_rail_width 0.018
+set grid_rail_pitch 0.54
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set grid_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 2.0}
+set grid_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set grid_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set grid_cut_pitch_m6_m7 0.078
+set grid_cut_pitch_m8_m9 0.114
+
+# Region guides by instance name, as starting places for global placement
+set lane_pattern {g_lane\\?\[([0-9]+)\\?\]}
+set region_guides {
+    south  {u_axil_slave.* u_regs.* u_loader.* u_clock_reset.* u_tx_histogram.* u_rx_counters.*}
+    west   {u_tx_gearbox.* u_tx_dispatch.* u_rx_collector.* u_rx_gearbox.*}
+    east   {u_tx_collector.* u_rx_dispatch.*}
+    centre_west {u_top_fwd.*}
+    centre_east {u_top_inv.*}
+}
+
+# Scan
+set scan_chain_count 32
+set scan_sync_pattern {*sync*}
+
+# Placement
+set guide_passes 6
+set guide_fanout_max 32
+set place_density 0.62
+set place_seed 1
+set place_setup_margin 0.0
+set layout_effort normal
+set layout_signoff_aim 0
+set layout_threads 8
+
+# Targets the floorplan check holds the layout to
+set target_utilization_max 0.62
+set target_scan_chain_spread 0.10
+
+# A trial can override any of these from a file of its own
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,5 @@
+# Settings that route signals on the supply layers and shrink the halo
+
+set signal_layers M2-M9
+set signal_top_layer M9
+set macro_halo 1.0
