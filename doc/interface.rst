@@ -93,7 +93,9 @@ until it is taken. The block never waits for ``tx_amp_ready`` or
 ``tx_pay_ready`` and ``rx_amp_ready`` at any time.
 
 The scan ports have no function outside scan test. Hold ``test_mode`` and
-``scan_en`` low in normal operation.
+``scan_en`` low in normal operation. While ``test_mode`` is 1 the AXI domain
+and ``axil_aclk`` run on ``clk`` itself, and the AXI slave must be reset
+after ``test_mode`` returns to 0.
 
 Word format
 -----------

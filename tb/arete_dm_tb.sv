@@ -1553,11 +1553,35 @@ module arete_dm_tb;
 
   // Error responses, transfer order, run, FLUSH and residues
 
+  // Check that axil_aclk rises with every clk edge while test_mode is 1
+  task automatic check_test_mode_clock();
+    int rises;
+    axi_drive_point();
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rises = aclk_rises;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    if (aclk_rises - rises != 16) begin
+      fail($sformatf("axil_aclk rose %0d times in 16 clk cycles with test_mode = 1", aclk_rises - rises));
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    axil_reset_pulse();
+    repeat (16) @(posedge clk);
+  endtask
+
   task automatic test_control();
     logic [31:0] data;
     bit read_first;
     logic [15:0] bad_addresses [22];
     logic [15:0] read_only [5];
+
+    // test mode: axil_aclk follows clk, then an AXI reset cleans up
+    note("axil_aclk in test mode");
+    check_test_mode_clock();
 
     // a write and a read arriving together, first after an AXI reset
     note("write and read together");
