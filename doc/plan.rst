@@ -66,8 +66,10 @@ Units
      - clock divider, test clock mux, forwarded AXI clock, reset
        synchronizers
 
-L is the parameter ``LANES`` in ``dm_pkg``. The plan is 12 lanes; 8 to 13
-are accepted after trial synthesis. A lane (``dm_lane``) holds one forward
+L is the parameter ``LANES`` in ``dm_pkg``. Trial synthesis gave about
+5,950 cells a lane and 17,000 shared cells, 84,920 in all at 12 lanes. Eight
+to 13 lanes were acceptable by size, but the throughput of 38.4 amplitudes
+per cycle needs 12, so ``LANES`` is 12. A lane (``dm_lane``) holds one forward
 engine with a 256x32 SRAM (``fakeram7_256x32``) and one inverse engine with
 a 256x64 SRAM (``fakeram_256x64``). Every lane holds the same tables. The
 SRAMs, clock gates, synchronizers and the test clock mux sit behind the
@@ -316,8 +318,12 @@ utilization (cells, taps and macros over the core). The first estimate:
    * - total, at 62%
      - core of about 45,500
 
-That gives a core of about 180 um by 254 um. The regions below are
-placement guides, not fences.
+That gives a core of about 180 um by 254 um. The first placement on that
+core reached 68 to 69% after repair, because placement adds about 27,600
+buffers and 9,600 tap cells to the 84,920 synthesized cells, so the core is
+now 190 um by 268 um (1.41:1), where placement reaches 60.9%. The outline is
+fixed at RTL freeze from a placed design with its clock tree. The regions
+below are placement guides, not fences.
 
 .. list-table::
    :header-rows: 1
