@@ -1403,8 +1403,12 @@ module arete_dm_tb;
     write_reg(CMD, SNAPSHOT);
     check_counters("cleared", 1'b0);
     arm_streams();
+
+    // stall the payload output, so that counted words wait in the lanes
+    set_pacing(RX_OUT, 30, 3, 40);
     set_run(1'b1);
-    run_streams("ps64_p112_err", 20000);
+    run_streams("ps64_p112_err", 40000);
+    steady_pacing();
     check_damage();
     write_reg(CMD, SNAPSHOT);
     check_counters("ps64_p112_err", 1'b1);
