@@ -124,28 +124,43 @@ module dm_axil_slave (
     endcase
   end
 
+  logic awready_held;
+  logic wready_held;
+  logic arready_held;
+  logic bvalid_held;
+  logic rvalid_held;
+
   // Register the state and the handshake outputs
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
       state <= IDLE;
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
-      axil_arready <= 1'b0;
-      axil_bvalid <= 1'b0;
-      axil_rvalid <= 1'b0;
+      awready_held <= 1'b0;
+      wready_held <= 1'b0;
+      arready_held <= 1'b0;
+      bvalid_held <= 1'b0;
+      rvalid_held <= 1'b0;
       req_valid <= 1'b0;
       response_error <= 1'b0;
     end else begin
       state <= next_state;
-      axil_awready <= next_state == WRITE_ACCEPT;
-      axil_wready <= next_state == WRITE_ACCEPT;
-      axil_arready <= next_state == READ_ACCEPT;
-      axil_bvalid <= next_state == WRITE_RESPONSE;
-      axil_rvalid <= next_state == READ_RESPONSE;
+      awready_held <= next_state == WRITE_ACCEPT;
+      wready_held <= next_state == WRITE_ACCEPT;
+      arready_held <= next_state == READ_ACCEPT;
+      bvalid_held <= next_state == WRITE_RESPONSE;
+      rvalid_held <= next_state == READ_RESPONSE;
       req_valid <= next_state == REQUEST;
       response_error <= next_error;
     end
   end
+
+  // Hold the handshake outputs low while the slave is in reset
+  // The AXI clock is stopped at power-on, so the registers above are unknown
+  // until its first edges. The reset comes from the core domain, which runs.
+  assign axil_awready = awready_held & ~axil_rst;
+  assign axil_wready = wready_held & ~axil_rst;
+  assign axil_arready = arready_held & ~axil_rst;
+  assign axil_bvalid = bvalid_held & ~axil_rst;
+  assign axil_rvalid = rvalid_held & ~axil_rst;
 
   assign axil_bresp = {response_error, 1'b0};
   assign axil_rresp = {response_error, 1'b0};
