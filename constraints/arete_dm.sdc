@@ -45,11 +45,17 @@ set_input_delay {*}$axil_reference -min 0 $axil_inputs
 set_output_delay {*}$axil_reference -max 640 $axil_outputs
 set_output_delay {*}$axil_reference -min 0 $axil_outputs
 
-# South edge, resets and test
-# axil_rst_n falls under the AXI port budget by its name, which is the larger one.
-set_input_delay {*}$core_reference -max 640 [get_ports axil_rst_n]
-set_input_delay {*}$core_reference -min 0 [get_ports axil_rst_n]
-set test_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+# South edge, resets
+# Both resets are asynchronous at the pins and enter two-stage synchronizers.
+# The bound keeps each reset wire within one core cycle of its first stage;
+# hold is not checked, because the synchronizer may take the edge in either
+# cycle.
+set reset_inputs [get_ports {rst_n axil_rst_n}]
+set_max_delay -ignore_clock_latency 709 -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# South edge, test
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_reference -max 285 $test_inputs
 set_input_delay {*}$core_reference -min 0 $test_inputs
 set_output_delay {*}$core_reference -max 285 [get_ports {scan_out[*]}]
