@@ -45,6 +45,16 @@ set_input_delay {*}$axil_reference -min 0 $axil_inputs
 set_output_delay {*}$axil_reference -max 640 $axil_outputs
 set_output_delay {*}$axil_reference -min 0 $axil_outputs
 
+# AXI4-Lite outputs held quiet after reset
+# The quiet register is clocked by core_clk but loads only at core edges that
+# are also rising edges of axil_clk (its enable is the divider at 0), so its
+# paths to the handshake outputs have a whole AXI cycle. The launch edge moves
+# back one core cycle.
+set quiet_register [get_cells {u_clock_reset.axil_quiet*}]
+set handshake_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
+set_multicycle_path -setup -start 2 -from $quiet_register -to $handshake_outputs
+set_multicycle_path -hold -start 1 -from $quiet_register -to $handshake_outputs
+
 # South edge, resets
 # Both resets are asynchronous at the pins and enter two-stage synchronizers.
 # The bound keeps each reset wire within one core cycle of its first stage;

@@ -56,6 +56,7 @@ module arete_dm (
   logic por;
   logic axil_clk;
   logic axil_rst;
+  logic axil_quiet;
   logic axil_core_rst;
   logic axil_high;
 
@@ -189,6 +190,7 @@ module arete_dm (
     .axil_clk      (axil_clk),
     .axil_aclk     (axil_aclk),
     .axil_rst      (axil_rst),
+    .axil_quiet    (axil_quiet),
     .axil_core_rst (axil_core_rst),
     .axil_high     (axil_high)
   );
@@ -196,6 +198,7 @@ module arete_dm (
   dm_axil_slave u_axil_slave (
     .axil_clk     (axil_clk),
     .axil_rst     (axil_rst),
+    .axil_quiet   (axil_quiet),
     .core_rst     (axil_core_rst),
     .test_en      (scan_en),
     .axil_awvalid (axil_awvalid),

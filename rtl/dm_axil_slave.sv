@@ -3,6 +3,7 @@
 module dm_axil_slave (
   input  logic        axil_clk,
   input  logic        axil_rst,
+  input  logic        axil_quiet,
   input  logic        core_rst,
   input  logic        test_en,
 
@@ -153,14 +154,12 @@ module dm_axil_slave (
     end
   end
 
-  // Hold the handshake outputs low while the slave is in reset
-  // The AXI clock is stopped at power-on, so the registers above are unknown
-  // until its first edges. The reset comes from the core domain, which runs.
-  assign axil_awready = awready_held & ~axil_rst;
-  assign axil_wready = wready_held & ~axil_rst;
-  assign axil_arready = arready_held & ~axil_rst;
-  assign axil_bvalid = bvalid_held & ~axil_rst;
-  assign axil_rvalid = rvalid_held & ~axil_rst;
+  // Hold the handshake outputs low until the slave has been reset
+  assign axil_awready = awready_held & ~axil_quiet;
+  assign axil_wready = wready_held & ~axil_quiet;
+  assign axil_arready = arready_held & ~axil_quiet;
+  assign axil_bvalid = bvalid_held & ~axil_quiet;
+  assign axil_rvalid = rvalid_held & ~axil_quiet;
 
   assign axil_bresp = {response_error, 1'b0};
   assign axil_rresp = {response_error, 1'b0};

@@ -11,7 +11,8 @@ module dm_clock_reset (
   output logic axil_aclk,
   output logic axil_rst,
   output logic axil_core_rst,
-  output logic axil_high
+  output logic axil_high,
+  output logic axil_quiet
 );
 
   localparam int RELEASE_EDGES = 4;
@@ -94,6 +95,19 @@ module dm_clock_reset (
   always_ff @(posedge clk) begin
     if (divided || both_asserted) begin
       axil_rst <= !axil_sync_n || !release_done;
+    end
+  end
+
+  // Keep the AXI outputs quiet until the slave has been reset
+  // The AXI clock is stopped at power-on, so the slave's registers are
+  // unknown until its first edges. This register changes only at core edges
+  // that are also rising AXI edges, which gives its path to the AXI outputs a
+  // whole AXI cycle (a multicycle path in the constraints).
+  always_ff @(posedge clk) begin
+    if (both_asserted) begin
+      axil_quiet <= 1'b1;
+    end else if (!divided) begin
+      axil_quiet <= axil_rst;
     end
   end
 
