@@ -1,0 +1,4 @@
+# Layout constraints with every data cell at half its early delay
+
+source constraints/flow.sdc
+set_timing_derate -early -data -cell_delay 0.5
