@@ -209,6 +209,12 @@ asynchronous reset, so every reset then acts synchronously.
   ``LANE_SEL``.
 * ``CTRL.run`` is cleared by the core reset. A host that resets the core
   domain sets ``run`` again.
+* The AXI handshake outputs are gated by a quiet register in the core
+  domain, set at power-on and cleared at the first AXI edge after the AXI
+  reset ends. Without it the slave's registers, which see no clock edge
+  while the divider is stopped, would drive unknown values at power-on.
+  The register loads only at core edges that are also rising AXI edges, so
+  its paths to the pins have a whole AXI cycle.
 
 What each reset does at the ports is in the interface specification
 (Clocks and resets). The AXI slave accepts a write only with its address
@@ -248,9 +254,13 @@ Ports and budgets
    * - ``axil_*``
      - south
      - 640 ps, against ``axil_aclk`` at its pin
-   * - ``clk``, ``rst_n``, ``axil_rst_n``, ``scan_*``, ``test_mode``
+   * - ``scan_*``, ``test_mode``, ``clk``
      - south, ``clk`` at the southwest corner
      - 285 ps in func, 2 ns in shift
+   * - ``rst_n``, ``axil_rst_n``
+     - south
+     - asynchronous: at most 709 ps to the first synchronizer stage in
+       func, 2 ns in shift
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 5 fF. Minimum input and output delays are 0. In shift every port has 2 ns,
