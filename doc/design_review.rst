@@ -82,7 +82,8 @@ First review
        reset.
      - medium
      - The divider is cleared only while both resets are asserted.
-     - four-state simulation from power-on; bench ``resets``
+     - four-state simulation from power-on (``make check-xcheck``); bench
+       ``resets``
    * - R8
      - After ``run`` = 0 with 9 words sent at ``P = 112``, 112 bits wait in
        the RX gearbox for ever, ``idle`` never rises, and every table write
@@ -161,6 +162,8 @@ Second review
      - The AXI reset is made in the core domain and held until the divider
        has produced four ``axil_clk`` edges.
      - bench ``resets`` from random start states; four-state simulation
+       (``make check-xcheck``), which also showed the AXI handshake outputs
+       unknown until the first AXI edge, now held low by a quiet register
    * - S4
      - A core reset between an accepted write address and its data makes
        the slave answer before the data, and the data later pairs with the
