@@ -23,6 +23,7 @@ module control_tb;
   logic              axil_clk;
   logic              axil_aclk;
   logic              axil_rst;
+  logic              axil_quiet;
   logic              axil_core_rst;
   logic              axil_high;
 
@@ -115,6 +116,7 @@ module control_tb;
     .axil_clk      (axil_clk),
     .axil_aclk     (axil_aclk),
     .axil_rst      (axil_rst),
+    .axil_quiet    (axil_quiet),
     .axil_core_rst (axil_core_rst),
     .axil_high     (axil_high)
   );
@@ -122,6 +124,7 @@ module control_tb;
   dm_axil_slave u_axil_slave (
     .axil_clk     (axil_clk),
     .axil_rst     (axil_rst),
+    .axil_quiet   (axil_quiet),
     .core_rst     (axil_core_rst),
     .test_en      (scan_en),
     .axil_awvalid (axil_awvalid),
