@@ -9,3 +9,6 @@ PNR_TOOL := laypnr
 PNR = $(PNR_TOOL) -exit
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; poppy --version; eqcheck --version
+
+# Equivalence of a layout netlist with the RTL
+EQCHECK := tools/eqcheck.sh
