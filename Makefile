@@ -24,7 +24,7 @@ PLACED := $(BUILD)/5_place
 LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 
-.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place image check-design check-floorplan check-selftest \
+.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci eqcheck image check-design check-floorplan check-selftest \
 	flow-ci early tool-versions clean-flow
 
 # Synthesis
@@ -35,7 +35,7 @@ synth:
 		--outputs $(NETLIST) --variables SYNTH_PARAMETERS FLOW_SETTINGS -- \
 		env SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 		SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=$(FLOW_SDC) \
-		SYNTH_OUT_DIR=$(BUILD)/synth SYNTH_NETLIST=$(NETLIST) $(SYNTH)
+		SYNTH_OUT_DIR=$(BUILD)/synth SYNTH_STAGES=$(BUILD)/synth/stages SYNTH_NETLIST=$(NETLIST) $(SYNTH)
 	@cat $(BUILD)/synth/reports/summary.txt
 
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
@@ -66,6 +66,64 @@ place: scan_stitch
 		--outputs $(PLACED).odb $(PLACED).def --variables FLOW_SETTINGS -- \
 		$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/4_scan.odb FLOW_OUTPUT=$(PLACED) $(PNR) flow/repair.tcl
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/logs/5_place.log
+
+# Clock tree and post-tree repair
+CTS := $(BUILD)/6_cts
+cts: place
+	@$(STAGE) --name cts --stamp $(CTS).stamp --log $(BUILD)/logs/6_cts.log \
+		--inputs $(PLACED).stamp $(LAYOUT_COMMON) flow/cts.tcl flow/clock_report.tcl \
+		--outputs $(CTS).odb $(CTS).def --variables FLOW_SETTINGS -- \
+		$(LAYOUT_ENV) FLOW_INPUT=$(PLACED).odb FLOW_OUTPUT=$(CTS) $(PNR) flow/cts.tcl
+	@grep -E "^(worst slack|tns|Design area|core_clk|axil_clk|tree cells)" $(BUILD)/logs/6_cts.log
+
+# Global route, judged before the detailed route
+GROUTE := $(BUILD)/7_global_route
+groute: cts
+	@$(STAGE) --name groute --stamp $(GROUTE).stamp --log $(BUILD)/logs/7_global_route.log \
+		--inputs $(CTS).stamp $(LAYOUT_COMMON) flow/global_route.tcl \
+		--outputs $(GROUTE).odb $(GROUTE).def --variables FLOW_SETTINGS -- \
+		$(LAYOUT_ENV) FLOW_INPUT=$(CTS).odb FLOW_OUTPUT=$(GROUTE) $(PNR) flow/global_route.tcl
+	@grep -E "^(worst slack|tns|Design area)|GRT-0(096|101|103|115)|overflow" $(BUILD)/logs/7_global_route.log | tail -12
+
+# Detailed route and fill
+ROUTED := $(BUILD)/8_route
+route: groute
+	@$(STAGE) --name route --stamp $(ROUTED).stamp --log $(BUILD)/logs/8_route.log \
+		--inputs $(GROUTE).stamp $(LAYOUT_COMMON) flow/detail_route.tcl flow/clock_report.tcl \
+		--outputs $(ROUTED).odb $(ROUTED).def --variables FLOW_SETTINGS -- \
+		$(LAYOUT_ENV) FLOW_INPUT=$(GROUTE).odb FLOW_OUTPUT=$(ROUTED) $(PNR) flow/detail_route.tcl
+	@grep -E "^(worst slack|tns|Design area|core_clk|axil_clk|tree cells)|DRT-0199|violations" $(BUILD)/logs/8_route.log | tail -14
+
+# Final views: DEF, netlist, GDS and a picture of the routes
+FINAL := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+final: route
+	@$(STAGE) --name final --stamp $(BUILD)/9_final.stamp --log $(BUILD)/logs/9_final.log \
+		--inputs $(ROUTED).stamp $(LAYOUT_COMMON) flow/final.tcl flow/gds.py flow/image.tcl \
+		--outputs $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png \
+		--variables FLOW_SETTINGS -- sh -c '\
+		$(LAYOUT_ENV) FLOW_INPUT=$(ROUTED).odb FLOW_OUTPUT=$(FINAL)/$(DESIGN) FLOW_FINAL_DIR=$(FINAL) $(PNR) flow/final.tcl && \
+		GDS_TOP=$(DESIGN) GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+		GDS_BLACK_BOXES="^fakeram" GDS_DEF=$(FINAL)/$(DESIGN).def GDS_OUT=$(FINAL)/$(DESIGN).gds $$PYTHON_EXE flow/gds.py && \
+		QT_QPA_PLATFORM=offscreen FLOW_IMAGE_ROUTES=1 FLOW_DEF=$(FINAL)/$(DESIGN).def FLOW_IMAGE=$(FINAL)/$(DESIGN).png \
+		$(OPENROAD) -no_init -exit flow/image.tcl'
+	@ls -l $(FINAL)
+
+# Continuous integration through the detailed route
+flow-route-ci: route
+	FLOW_DEF=$(ROUTED).def FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/check_design.tcl \
+		> $(BUILD)/logs/check_route_design.log 2>&1 || (tail -30 $(BUILD)/logs/check_route_design.log; exit 1)
+	@$(PYTHON) flow/check_log.py $(BUILD)/logs/check_route_design.log
+	@$(PYTHON) flow/check_route.py $(BUILD)/logs/8_route.log signoff/pending $(DESIGN)
+
+# Equivalence of the routed netlist with the RTL, in the build folder's real path
+SLOW_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$liberty(slow)' | tclsh)
+eqcheck: route
+	@LIBERTY="$(SLOW_LIBERTY)" TOP=$(DESIGN) SCAN_OUT=scan_out PYTHON=$(PYTHON) \
+		$(EQCHECK) $(ROUTED).v $(BUILD)/synth/stages $(realpath build)/flow/eqcheck $(RTL_FILES)
 
 # Picture of the placed layout
 image: place
@@ -126,3 +184,46 @@ tool-versions:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Own checks of what sign-off does not measure, on the final layout once it exists
+CHECKS := build/checks
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(PLACED).def)
+CHECK_SPEF ?=
+CHECK_OUT = $(CHECKS)/$(basename $(notdir $(CHECK_LAYOUT)))
+CHECK_RUN := scripts/run_check.sh
+CHECK_ENV = env CHECK_DEF=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF)
+
+.PHONY: checks check-clock check-vt check-utilization check-scan check-xcheck check-b0 check-bad-inputs
+
+checks: check-clock check-vt check-utilization check-scan check-xcheck check-b0
+
+check-clock:
+	@$(CHECK_RUN) clock $(CHECK_OUT)/clock.log $(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/clock_check.tcl
+
+check-vt:
+	@$(CHECK_RUN) vt_share $(CHECK_OUT)/vt_share.log $(PYTHON) scripts/vt_share.py $(CHECK_LAYOUT) --synthesized $(NETLIST)
+
+# Utilization by the specification's definition, as the floorplan check computes it
+check-utilization:
+	@$(CHECK_RUN) utilization $(CHECK_OUT)/utilization.log sh -c '$(CHECK_ENV) $(OPENROAD) -no_init -exit \
+		scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan.log 2>&1; line=$$(grep -E "^(PASS|FAIL) utilization:" \
+		$(CHECK_OUT)/floorplan.log) || { echo "utilization: FAIL, no utilization line in $(CHECK_OUT)/floorplan.log"; exit 1; }; \
+		echo "$$line"; echo "FIGURE utilization_percent $$(echo "$$line" | sed -n "s/^[A-Z]* utilization: \([0-9.]*\)%.*/\1/p")"; \
+		case "$$line" in PASS*) ;; *) exit 1 ;; esac'
+
+check-scan:
+	@$(CHECK_RUN) scan_shift $(CHECK_OUT)/scan_shift.log scripts/scan_shift.sh $(CHECK_LAYOUT)
+
+check-xcheck:
+	@$(CHECK_RUN) xcheck $(CHECKS)/xcheck.log tools/xcheck.sh
+
+check-b0:
+	@$(CHECK_RUN) b0_trial_slow $(CHECK_OUT)/b0_trial_slow.log $(CHECK_ENV) CHECK_CORNER=slow \
+		CHECK_LIST=$(CHECK_OUT)/b0_hold_slow.txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
+	@$(CHECK_RUN) b0_trial_fast $(CHECK_OUT)/b0_trial_fast.log $(CHECK_ENV) CHECK_CORNER=fast \
+		CHECK_LIST=$(CHECK_OUT)/b0_hold_fast.txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
+
+# Each check must fail on its bad input
+check-bad-inputs:
+	CHECKS=$(CHECKS) PLACED_DEF=$(PLACED).def CHECK_LAYOUT=$(CHECK_LAYOUT) NETLIST=$(NETLIST) \
+		OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) scripts/check_bad_inputs.sh

@@ -114,6 +114,54 @@ set layout_effort normal
 set layout_signoff_aim 0
 set layout_threads 8
 
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is a third of the platform's default estimate.
+set clock_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_sink_buffer BUFx8_ASAP7_75t_SL
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set cts_max_skew 40
+set cts_max_slew 40
+set cts_ndr root_only
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+# The SRAM edge leads its address flops by this much, and the buffer is taken to add about 25 ps.
+set sram_clock_lead 15
+set sram_buffer_delay 25
+# The divider runs off the clock pin through a buffer at the corner and one beside it.
+set divider_pattern {u_clock_reset.divided*}
+set divider_corner_buffer BUFx16f_ASAP7_75t_SL
+set divider_local_buffer BUFx4_ASAP7_75t_SL
+set divider_cell DFFHQNx2_ASAP7_75t_SL
+set axil_mux_cell AO22x2_ASAP7_75t_SL
+# The forwarded AXI clock pin gets delay buffers until it meets the AXI registers' mean.
+set forward_delay_buffer BUFx2_ASAP7_75t_SL
+set forward_offset_max 15
+set forward_buffers_max 12
+
+# Post-tree repair
+set cts_effort high
+set cts_setup_margin 5
+# B0 adds 5 ps of hold uncertainty, so A0 keeps part of it in hand.
+set cts_hold_margin 5
+set cts_hold_buffer_percent 12
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+# The lower layers keep more capacity in hand, because the cell pins and the followpin rails crowd them.
+set route_layer_adjustments {M2 0.45 M3 0.30 M4-M7 0.20}
+set route_setup_margin 0
+set route_hold_margin 4
+set route_iterations 64
+# Every threshold flavour has its own implant, so each gets its own fillers.
+set fill_cells {}
+foreach flavour $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical_cells {TAPCELL* FILLER* DECAP*}
+
 # Targets the floorplan check holds the layout to
 set target_utilization_max 0.62
 set target_scan_chain_spread 0.10

@@ -1,0 +1,242 @@
+# Arete-DM clock tree
+
+source flow/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off the net
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that
+# launch into them. They rejoin the register tree below, each through its own buffer.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    lappend srams $inst
+    [$inst findITerm $sram_clock_pin] disconnect
+}
+puts "Took [llength $srams] SRAM clock pins off the clock net"
+
+# Take the divider off the net
+# It is clocked from the clock pin's own net below, so that the AXI tree does not start behind a leaf.
+set dividers {}
+foreach inst [$block getInsts] {
+    if {[string match $divider_pattern [$inst getName]]} { lappend dividers $inst }
+}
+if {[llength $dividers] != 1} {
+    error "cts: [llength $dividers] instances match the divider pattern $divider_pattern"
+}
+set divider [lindex $dividers 0]
+set divider_clock [$divider findITerm CLK]
+set root_net [$divider_clock getNet]
+$divider_clock disconnect
+
+# Build the tree
+# Gates are not cloned, so that every leaf group stays behind its own RTL gate.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr $cts_ndr -no_gate_clones
+
+# Time with the built tree
+# Port budgets now count from the mean arrival at the registers, so the constraints are read again.
+$divider_clock connect $root_net
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late clock arrival at a pin, at one corner
+proc clock_arrival {pin corner clock} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        puts "cts: no arrival of $clock at [get_full_name $pin]"
+        return ""
+    }
+    return $late
+}
+
+# Mean late arrival at a sample of a clock's registers
+proc register_mean {clock corner step} {
+    set total 0.0
+    set count 0
+    set index 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[incr index] % $step} continue
+        if {[get_property [$pin instance] is_macro]} continue
+        set time [clock_arrival $pin $corner $clock]
+        if {$time eq ""} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Take the fast flavour for the divider and the AXI clock multiplexer
+replace_cell [get_cells [$divider getName]] $divider_cell
+replace_cell [get_cells -of_objects $axil_clock_pin] $axil_mux_cell
+
+# Clock the divider from the corner
+# A buffer at the clock pin drives the wire to a second one beside the divider, so that neither the pin
+# nor the divider sees the long wire's slew.
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set divider_pin [get_pins -of_objects [get_cells [$divider getName]] -filter "lib_pin_name == CLK"]
+set location [$divider getLocation]
+set local [insert_buffer -buffer_cell $divider_local_buffer -load_pins $divider_pin \
+    -buffer_name divider_clock_local -net_name divider_clock_local \
+    -location [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]]]
+set pin_box [[$block findBTerm clk] getBBox]
+insert_buffer -buffer_cell $divider_corner_buffer -load_pins [get_pins [get_name $local]/A] \
+    -buffer_name divider_clock_corner -net_name divider_clock_corner \
+    -location [list [expr {double([$pin_box xMin]) / $micron}] [expr {double([$pin_box yMin]) / $micron + 1.0}]]
+estimate_parasitics -placement
+set core_mean [register_mean core_clk slow 25]
+set axil_mean [register_mean axil_clk slow 1]
+puts [format "AXI registers at %.1f ps, core registers at %.1f ps" $axil_mean $core_mean]
+
+# Balance the forwarded clock pin with the AXI registers
+# The AXI port budgets count from this pin, so it is delayed by a chain of buffers to the registers' edge.
+set port [$block findBTerm axil_aclk]
+set port_box [$port getBBox]
+set forward_master [$db findMaster $forward_delay_buffer]
+for {set count 0} {$count <= $forward_buffers_max} {incr count} {
+    set driver ""
+    foreach pin [[$port getNet] getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    set port_time [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow axil_clk]
+    if {$port_time eq ""} break
+    puts [format "axil_aclk pin at %.1f ps, AXI registers at %.1f ps, %d delay buffers" $port_time $axil_mean $count]
+    if {$port_time > $axil_mean - $forward_offset_max || $count == $forward_buffers_max} break
+    # The port's net keeps the port's name, which a netlist gives it anyway, so the net before the new
+    # buffer takes a name of its own.
+    set net [$port getNet]
+    $net rename "axil_aclk_stage_$count"
+    set buffer [odb::dbInst_create $block $forward_master "axil_aclk_delay_$count"]
+    $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] + round(($count + 1) * $row_height * $micron)}]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block axil_aclk]
+    $delayed setSigType CLOCK
+    $port disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $port connect $delayed
+    global_connect
+    estimate_parasitics -placement
+}
+
+# Hang each SRAM clock pin on a buffer of its own
+# The buffer takes the clock from the ungated tree net whose arrival, plus the buffer, leads the SRAM's
+# input flops by the planned margin, so that SRAM input hold needs few buffers.
+proc driving_flop {iterm} {
+    for {set step 0} {$step < 6} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { lappend inputs $pin }
+        }
+        if {[llength $inputs] != 1} { return "" }
+        set iterm [lindex $inputs 0]
+    }
+    return ""
+}
+set buffer_master [$db findMaster $sram_clock_buffer]
+set index 0
+foreach inst $srams {
+    set flop ""
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne $sram_clock_pin} {
+            set flop [driving_flop $pin]
+            if {$flop ne ""} break
+        }
+    }
+    if {$flop eq ""} {
+        error "cts: no flop drives the inputs of [$inst getName]"
+    }
+    set flop_pin [get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == CLK"]
+    set flop_time [clock_arrival $flop_pin slow core_clk]
+    if {$flop_time eq ""} {
+        error "cts: [$flop getName] has no clock arrival"
+    }
+    set target [expr {$flop_time - $sram_clock_lead - $sram_buffer_delay}]
+
+    # Walk up the tree from the flop and keep the nets above its clock gate
+    # A net below the gate would stop the SRAM's clock with the gate's enable.
+    set net [[$flop findITerm CLK] getNet]
+    set candidates {}
+    for {set level 0} {$level < 16} {incr level} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin }
+        }
+        if {$driver eq ""} break
+        set driver_inst [$driver getInst]
+        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+            set candidates {}
+        } else {
+            set at [clock_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] slow core_clk]
+            if {$at ne ""} {
+                lappend candidates [list $net [expr {abs($at - $target)}]]
+            }
+        }
+        set input [$driver_inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver_inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {![llength $candidates]} {
+        error "cts: no ungated clock net above [$flop getName]"
+    }
+    lassign [lindex [lsort -real -index 1 $candidates] 0] best best_gap
+
+    set clock_pin [$inst findITerm $sram_clock_pin]
+    set box [$clock_pin getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $sram_net
+    $clock_pin connect $sram_net
+    puts [format "%s: clocked from %s, %.1f ps off the aim, beside %s" [$inst getName] [$best getName] $best_gap [$flop getName]]
+    incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners
+set_effort $cts_effort
+repair_timing -setup -setup_margin $cts_setup_margin
+foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells */$cell]
+}
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# Report timing and the tree
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_limits.txt
+source flow/clock_report.tcl
+report_design_area
+
+source flow/save.tcl
