@@ -24,13 +24,20 @@ set axil_reference [at_mean_arrival axil_aclk]
 
 # Framer, FEC, resets and test
 set core_inputs [get_ports {tx_pay_valid tx_pay_data[*] rx_pay_ready rx_amp_valid rx_amp_data[*] tx_amp_ready
-    rst_n axil_rst_n test_mode scan_en scan_in[*]}]
+    test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {tx_pay_ready rx_pay_valid rx_pay_data[*] rx_amp_ready tx_amp_valid tx_amp_data[*]
     scan_out[*]}]
 set_input_delay {*}$core_reference -max 2000 $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max 2000 $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
+
+# Resets
+# Both resets are asynchronous at the pins and enter two-stage synchronizers,
+# as in the functional mode. The tester holds them still while it shifts.
+set reset_inputs [get_ports {rst_n axil_rst_n}]
+set_max_delay -ignore_clock_latency 2000 -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
 # AXI4-Lite on the forwarded clock
 set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_awprot[*] axil_wvalid axil_wdata[*] axil_wstrb[*]

@@ -27,6 +27,23 @@ proc result {ok name detail} {
     puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
 }
 
+# Tell whether a path with a finite slack reaches a pin
+# The timer lists the first stages of the reset synchronizers as
+# unconstrained, although a set_max_delay from the reset ports bounds them.
+proc bounded {name} {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        return 0
+    }
+    foreach path [find_timing_paths -to $pins -path_delay max] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Unconstrained endpoints, apart from the forwarded clock's own port
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -41,7 +58,7 @@ foreach line [split $report \n] {
     if {[regexp {unconstrained endpoint} $line]} {
         set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)} $line -> endpoint]} {
-        if {![dict exists $clock_ports $endpoint]} {
+        if {![dict exists $clock_ports $endpoint] && ![bounded $endpoint]} {
             lappend open $endpoint
         }
     } else {

@@ -36,3 +36,19 @@ scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "both resets come from the DSP's reset controller without a timing relation to clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the tester holds both resets still, and the second synchronizer stages are on scan chains"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awprot", "axil_arprot"]
+reason = "the slave ignores the protection type, as the interface specification states"
