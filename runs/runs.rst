@@ -4,11 +4,19 @@ Runs
 Each row is one run of the flow at full size, ``LANES = 12``, at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 21 ps setup uncertainty. Slack
 before the clock tree is with ideal clocks. The records explain the runs
-that decided something.
+that decided something. Runs 3 to 8 (A to G in their record) used earlier
+versions of the clock tree and routing scripts that ce40dc5 holds.
 
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC    area um2   record
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 1     before 9e3d913       synthesis       n/a       n/a        n/a         n/a       n/a    26,482     r01_lanes.rst
 2     6bca2ec              placement       -3.4      -0.0065    not timed   0.0985    n/a    31,041     r02_first_placement.rst
+3     before ce40dc5       clock tree      -29.9     -4.191     -256.7      n/a       n/a    32,078     r03_clock_tree_and_route.rst
+4     before ce40dc5       clock tree      -28.1     -6.651     -67.9       n/a       n/a    31,894     r03_clock_tree_and_route.rst
+5     before ce40dc5       global route    -6.5      -0.0065    -70.7       0         n/a    31,890     r03_clock_tree_and_route.rst
+6     before ce40dc5       detailed route  +10.0     0.0        -53.2       0         0      31,859     r03_clock_tree_and_route.rst
+7     before ce40dc5       detailed route  -9.1      -0.0091    -58.9       0         0      31,859     r03_clock_tree_and_route.rst
+8     before ce40dc5       final, GDS      -57.0     -0.285     +1.9        0         0      32,035     r03_clock_tree_and_route.rst
+9     02bfd70              placement       +9.5      0.0        not timed   n/a       n/a    30,956     CI run of that commit
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================

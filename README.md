@@ -9,46 +9,60 @@ with a forward and an inverse engine and two SRAMs, carry 38.4 amplitudes
 per cycle in each direction at 1.41 GHz. The block is one flat level,
 `arete_dm`, in ASAP7.
 
-<img src="doc/images/arete_dm_placed.png" width="240" alt="placed arete_dm">
+<img src="doc/images/arete_dm_routed.png" width="240" alt="routed arete_dm">
 
-The picture is the placed design of run 2 (made by `make image`, scaled
-down): 24 SRAMs in a 3 x 4 grid of lane tiles on a 190 x 268 um core.
+The picture is the routed design of run 8 (`make final`, scaled down with
+ImageMagick): 24 SRAMs in a 3 x 4 grid of lane tiles on a 190 x 268 um core,
+pins on the west, east and south edges.
 
-**State: not signed off.** The design is placed at full size; the clock
-tree, routing and the whole sign-off run are still open (see below).
+**State: not signed off.** The design is routed at full size with 0 router
+violations, and one whole sign-off run has been started on it; its misses
+stand in `signoff/pending`. RTL freeze is not declared.
 
 ## Targets and results
 
-Figures are from commit 6bca2ec unless the row says otherwise; runs are
-described in `runs/`.
+Figures come from the commit or run that the last column names; runs are
+described in `runs/`. Run 8 predates the last RTL and constraint changes
+(commit 0d5ab18 and later), which have been through placement only.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| TX throughput | at least 38.4 amplitudes/cycle | 38.40 | sign-off bench, workload run |
-| RX throughput | at least 38.4 amplitudes/cycle | 38.40 | sign-off bench, workload run |
-| TX latency | at most 30 cycles | 30 | sign-off bench, latency run |
-| RX latency | at most 30 cycles | 30 | sign-off bench, latency run |
-| RTL line and branch coverage | at least 90% | passed | sign-off coverage check |
-| core clock | 709 ps at SS with OCV | WNS -3.4 ps placed, ideal clocks | run 2 |
-| utilization at placement | 62% (outline at RTL freeze) | 60.9% | run 2 |
-| synthesized cells | about 85,000 placed instances | 84,920 synthesized, 122,327 placed | runs 1 and 2 |
-| SLVT share | at most 35% of cells | 16.6% after placement repair | run 2 |
-| insertion delay, skew | 380 ps (450 through the divider), 60 ps | not measured yet | |
-| hold, transition, IR drop | sign-off limits | not measured yet | |
-| B0 changed instances | at most 3% | not started | |
+| TX throughput | at least 38.4 amplitudes/cycle | 38.40 | sign-off bench, workload run, 02bfd70 |
+| RX throughput | at least 38.4 amplitudes/cycle | 38.40 | sign-off bench, workload run, 02bfd70 |
+| TX latency | at most 30 cycles | 30 | sign-off bench, latency run, 02bfd70 |
+| RX latency | at most 30 cycles | 30 | sign-off bench, latency run, 02bfd70 |
+| RTL line and branch coverage | at least 90% | passed | sign-off coverage, 02bfd70 |
+| mutants caught | 85% of 30, 70% of 20 | 83% (25 of 30), control passed | sign-off mutants, 02bfd70; open |
+| setup at 709 ps, SS, OCV | WNS at least 0 | +9.5 ps placed (ideal clocks); -57.0 ps routed | run 9; run 8 |
+| hold at SS and FF | WNS at least 0 | +1.9 ps routed | run 8 |
+| router DRC, unrouted nets | 0 | 0, 0 | run 8 |
+| insertion delay | 380 ps (450 through the divider) | 290 ps max core, 259 ps AXI | run 8 |
+| clock skew | 60 ps | 53.2 ps spread over all core registers | run 8 |
+| clock transition | 60 ps | 48.6 ps | own check on run 8 |
+| SLVT share | at most 35% of cells | 17.9% | own check on run 8 |
+| hold buffers | under 7% of cell area | 1.47% | own check on run 8 |
+| utilization | 62% (outline at RTL freeze) | 61% placed (run 9), 62.5% routed (run 8) | open |
+| placed instances | about 85,000 (estimate) | 85,051 synthesized, about 122,000 placed | run 9 |
+| IR drop, power, DRC, LVS | sign-off limits | not complete on a routed design | open |
+| B0 changed instances | at most 3% | trial only: 3 failing endpoints and nets at 10 ps | run 8 |
 
 ## What is closed and open
 
 Closed: the specification and plan (`doc/`), the reference model and test
 cases, the RTL of every unit, the top-level testbench with all eleven runs
 passing in sign-off's bench check, coverage, the counter saturation proof,
-the constraints by mode, and the flow through placement with its floorplan
-check and the early sign-off check.
+the four-state power-on check, the scan shift through all 32 chains, the
+constraints by mode, and the flow through placement with its floorplan
+check and the early sign-off check, all run by `make ci`.
 
-Open: the clock tree, routing, GDS and a whole sign-off run in both modes,
-the own checks of insertion delay, skew, Vt share and hold-buffer area, the
-scan shift and four-state simulations, the B0 trial and ECO, and RTL freeze.
-Items that sign-off fails stand in `signoff/pending`.
+Open (see `signoff/pending`): a routed run with the latest RTL and
+constraints and a complete sign-off in both modes, the mutant bar (25 of
+30), buffers at the input ports, the plan's own clock trunk and H-tree and
+the SRAM clock lead, the outline at RTL freeze (utilization is at 62.5%
+after routing), the hand-off views, and the B0 ECO. CI runs the flow
+through placement; the routing stages and the equivalence proof have make
+targets (`route`, `final`, `flow-route-ci`, `eqcheck`) that CI does not
+run yet.
 
 ## Using the repository
 
@@ -61,11 +75,15 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, counter proofs, unit tests, sign-off's function checks, the flow through placement with its checks, and the early sign-off check |
+| `make final` | the flow through routing to the final DEF, netlist, GDS and picture |
+| `make checks` | the own checks of clock tree, Vt share, hold buffers, utilization, scan shift, four-state power-on and the B0 trial |
+| `make formal` | the counter saturation proofs |
 | `make bench` | every run of the top-level testbench |
 | `make place` | synthesis and the flow through placement, each stage redone only when its inputs change |
 | `make early` | sign-off's early check on the placed design |
 
 `build/` holds everything that is built; keep it out of the repository.
+`tools/README.rst` names the tools and the steps that each one runs.
 
 ## Documents
 
