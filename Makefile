@@ -24,7 +24,7 @@ PLACED := $(BUILD)/5_place
 LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 
-.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci eqcheck image check-design check-floorplan check-selftest \
+.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci equivalence image check-design check-floorplan check-selftest \
 	flow-ci early tool-versions clean-flow
 
 # Synthesis
@@ -121,9 +121,9 @@ flow-route-ci: route
 
 # Equivalence of the routed netlist with the RTL, in the build folder's real path
 SLOW_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$liberty(slow)' | tclsh)
-eqcheck: route
+equivalence: route
 	@LIBERTY="$(SLOW_LIBERTY)" TOP=$(DESIGN) SCAN_OUT=scan_out PYTHON=$(PYTHON) \
-		$(EQCHECK) $(ROUTED).v $(BUILD)/synth/stages $(realpath build)/flow/eqcheck $(RTL_FILES)
+		$(EQCHECK) $(ROUTED).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL_FILES)
 
 # Picture of the placed layout
 image: place

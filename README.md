@@ -61,7 +61,7 @@ constraints and a complete sign-off in both modes, the mutant bar (25 of
 the SRAM clock lead, the outline at RTL freeze (utilization is at 62.5%
 after routing), the hand-off views, and the B0 ECO. CI runs the flow
 through placement; the routing stages and the equivalence proof have make
-targets (`route`, `final`, `flow-route-ci`, `eqcheck`) that CI does not
+targets (`route`, `final`, `flow-route-ci`, `equivalence`) that CI does not
 run yet.
 
 ## Using the repository
