@@ -8,25 +8,36 @@ the ports and registers do is in the Arete-DM interface specification.
 Views
 -----
 
-``make views`` builds the hand-off views from a routed database:
+``make final`` writes the layout views from the routed database. The
+abstract, the timing views and the parasitics are not built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - state
    * - layout
      - ``build/flow/final/arete_dm.gds``
-   * - abstract
-     - ``build/flow/final/arete_dm.lef``
-   * - timing, one file for each corner
-     - ``build/flow/final/arete_dm_<corner>.lib``
+     - built
+   * - DEF
+     - ``build/flow/final/arete_dm.def``
+     - built
    * - netlist
      - ``build/flow/final/arete_dm.v``
-   * - parasitics
-     - ``build/flow/final/arete_dm_<corner>.spef``
+     - built
    * - constraints, one file for each mode
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - written
+   * - abstract (LEF)
+     - 
+     - not built
+   * - timing, one file for each corner (Liberty)
+     - 
+     - not built
+   * - parasitics (SPEF)
+     - 
+     - not built
 
 Write each timing view in a session with one corner loaded, from a
 constraint file without the input driving cells, so that the fast view keeps
