@@ -40,8 +40,10 @@ First review
      - high
      - The divider is clocked from the first trunk buffer, and the AXI tree
        is delayed to within 30 ps of the core registers' mean.
-     - own clock script after the tree; sign-off setup and hold on the
-       crossings (open until the clock tree is built)
+     - own clock check (``make check-clock``): on the first routed layout
+       the AXI registers sit 21.9 ps after the core mean and the
+       ``axil_aclk`` pin 38.6 ps (open); sign-off setup and hold on the
+       crossings
    * - R3
      - Clock gates add 60 to 75 ps, so gated and free registers under one
        tap differ by more than the skew limit. An SRAM clock pin on a leaf
@@ -49,16 +51,19 @@ First review
      - high
      - Every leaf group sits behind a gate at one depth, free groups behind
        an always-on gate, and each SRAM clock pin has its own buffer.
-     - own skew script per tile after the tree; sign-off clocks and
-       electrical checks (open until the clock tree is built)
+     - own clock check per tile: 30.7 ps worst skew within a tile and
+       48.6 ps worst clock-pin transition on the first routed layout; the
+       tree builder stands in for the planned gate stage (open); sign-off
+       clocks and electrical checks
    * - R4
      - The 1,392 SRAM input pins and the scan links have bunched hold
        slacks, so the 5 ps step from A0 to B0 can exceed 3% of instances.
      - high
      - SRAM clocks arrive about 15 ps ahead of their launching flops. A B0
        trial on the first routed A0 database sets A0's repair margins.
-     - B0 trial record in runs/; own hold-buffer area script; the ECO's
-       changed-instance count (open until the first route)
+     - B0 trial (``make check-b0``) on the first routed layout: 1 endpoint
+       at SS and none at FF fail hold at 10 ps, 2 nets exceed 75 ps; hold
+       buffers 1.47% of cell area; the ECO's count (open)
    * - R5
      - With payload fields in plain order, one amplitude error that changes
        a bottom class shifts every later field.

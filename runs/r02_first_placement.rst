@@ -44,4 +44,7 @@ reading of slack (the placer's own setting for it) the same placement read
 WNS -41.8 ps, about 30 ps worse than the flow's report; that setting is off
 in the flow.
 
+Cell density by region, over the free rows of each: lane tiles 40 to 54%,
+centre band 57%, south band 45%, west band 32%, east band 19%.
+
 Not checked in this run: hold (ideal clocks), routing, power.
