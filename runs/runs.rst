@@ -19,4 +19,5 @@ run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   over
 7     before ce40dc5       detailed route  -9.1      -0.0091    -58.9       0         0      31,859     r03_clock_tree_and_route.rst
 8     before ce40dc5       final, GDS      -57.0     -0.285     +1.9        0         0      32,035     r03_clock_tree_and_route.rst
 9     02bfd70              placement       +9.5      0.0        not timed   n/a       n/a    30,956     CI run of that commit
+10    d293c9b              final, GDS      +7.7      0.0        +8.7        0         0      32,232     r04_routed_after_fixes.rst
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================

@@ -11,19 +11,20 @@ per cycle in each direction at 1.41 GHz. The block is one flat level,
 
 <img src="doc/images/arete_dm_routed.png" width="240" alt="routed arete_dm">
 
-The picture is the routed design of run 8 (`make final`, scaled down with
+The picture is the routed design of run 10 (`make final`, scaled down with
 ImageMagick): 24 SRAMs in a 3 x 4 grid of lane tiles on a 190 x 268 um core,
 pins on the west, east and south edges.
 
 **State: not signed off.** The design is routed at full size with 0 router
-violations, and one whole sign-off run has been started on it; its misses
-stand in `signoff/pending`. RTL freeze is not declared.
+violations and met timing in the flow's own extraction (run 10). The one
+sign-off run so far was on the earlier run 8 and did not complete; its
+misses stand in `signoff/pending`. RTL freeze is not declared.
 
 ## Targets and results
 
 Figures come from the commit or run that the last column names; runs are
-described in `runs/`. Run 8 predates the last RTL and constraint changes
-(commit 0d5ab18 and later), which have been through placement only.
+described in `runs/`. Run 10 is on commit d293c9b; run 8 predates the last
+RTL and constraint changes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,15 +34,15 @@ described in `runs/`. Run 8 predates the last RTL and constraint changes
 | RX latency | at most 30 cycles | 30 | sign-off bench, latency run, 02bfd70 |
 | RTL line and branch coverage | at least 90% | passed | sign-off coverage, 02bfd70 |
 | mutants caught | 85% of 30, 70% of 20 | 83% (25 of 30), control passed | sign-off mutants, 02bfd70; open |
-| setup at 709 ps, SS, OCV | WNS at least 0 | +9.5 ps placed (ideal clocks); -57.0 ps routed | run 9; run 8 |
-| hold at SS and FF | WNS at least 0 | +1.9 ps routed | run 8 |
-| router DRC, unrouted nets | 0 | 0, 0 | run 8 |
-| insertion delay | 380 ps (450 through the divider) | 290 ps max core, 259 ps AXI | run 8 |
-| clock skew | 60 ps | 53.2 ps spread over all core registers | run 8 |
+| setup at 709 ps, SS, OCV | WNS at least 0 | +7.7 ps routed, flow's extraction | run 10 |
+| hold at SS and FF | WNS at least 0 | +8.7 ps routed, flow's extraction | run 10 |
+| router DRC, antenna | 0 | 0, 0 | run 10 |
+| insertion delay | 380 ps (450 through the divider) | 305 ps max core, 279 ps max AXI | run 10 |
+| clock skew | 60 ps | 52.6 ps spread over all core registers | run 10 |
 | clock transition | 60 ps | 48.6 ps | own check on run 8 |
 | SLVT share | at most 35% of cells | 17.9% | own check on run 8 |
-| hold buffers | under 7% of cell area | 1.47% | own check on run 8 |
-| utilization | 62% (outline at RTL freeze) | 61% placed (run 9), 62.5% routed (run 8) | open |
+| hold buffers | under 7% of cell area | 1.17% | run 10 |
+| utilization | 62% (outline at RTL freeze) | 61% placed (run 9), 63% routed (run 10) | open |
 | placed instances | about 85,000 (estimate) | 85,051 synthesized, about 122,000 placed | run 9 |
 | IR drop, power, DRC, LVS | sign-off limits | not complete on a routed design | open |
 | B0 changed instances | at most 3% | trial only: 3 failing endpoints and nets at 10 ps | run 8 |
@@ -55,10 +56,10 @@ the four-state power-on check, the scan shift through all 32 chains, the
 constraints by mode, and the flow through placement with its floorplan
 check and the early sign-off check, all run by `make ci`.
 
-Open (see `signoff/pending`): a routed run with the latest RTL and
-constraints and a complete sign-off in both modes, the mutant bar (25 of
+Open (see `signoff/pending`): a complete sign-off in both modes on the
+routed design of run 10, the mutant bar (25 of
 30), buffers at the input ports, the plan's own clock trunk and H-tree and
-the SRAM clock lead, the outline at RTL freeze (utilization is at 62.5%
+the SRAM clock lead, the outline at RTL freeze (utilization is at 63%
 after routing), the hand-off views, and the B0 ECO. CI runs the flow
 through placement; the routing stages and the equivalence proof have make
 targets (`route`, `final`, `flow-route-ci`, `equivalence`) that CI does not
