@@ -1,6 +1,6 @@
 #!/bin/sh
 # Layout netlist against the RTL
-# Usage: tools/eqcheck.sh NETLIST WORK_DIR STAGES_DIR RTL_FILE...
+# Usage: tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR RTL_FILE...
 # Environment: LIBERTY (the slow corner's files), TOP, SCAN_OUT (the scan output port).
 # Passes only on exit 0 of the checker: 1 is a difference and 2 no answer.
 set -eu
