@@ -49,7 +49,8 @@ set_output_delay {*}$axil_reference -min 0 $axil_outputs
 # The quiet register is clocked by core_clk but loads only at core edges that
 # are also rising edges of axil_clk (its enable is the divider at 0), so its
 # paths to the handshake outputs have a whole AXI cycle. The launch edge moves
-# back one core cycle.
+# back one core cycle. A formal proof (make formal) shows that the register
+# changes only at those edges, or while both resets are asserted.
 set quiet_register [get_cells {u_clock_reset.axil_quiet*}]
 set handshake_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
 set_multicycle_path -setup -start 2 -from $quiet_register -to $handshake_outputs

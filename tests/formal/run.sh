@@ -1,8 +1,9 @@
 #!/bin/sh
-# Counter saturation proofs
+# Formal proofs
 # Proves for the RX counters and the TX histogram that no 48-bit counter goes
-# down or jumps by more than one word's count, then shows that the proofs fail
-# on copies whose counters wrap or keep a carry.
+# down or jumps by more than one word's count, and that the AXI quiet register
+# changes only at rising AXI edges, then shows that each proof fails on a
+# faulty copy.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,32 +13,30 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# Write and run one job; prints the verdict word
+# Write and run one job on the harness and the given sources; prints the verdict word
 prove() {
   job=$1
   harness=$2
-  source=$3
+  shift 2
   mkdir -p "$build/$job"
-  cat > "$build/$job/job.sby" <<JOB
-[options]
-mode prove
-depth 8
-multiclock on
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang $(basename "$source") dm_clock_gate.sv ICGx2_ASAP7_75t_L.sv
-read_verilog -sv -formal $harness.sv
-prep -top $harness
-
-[files]
-$root/tests/formal/$harness.sv
-$source
-$root/rtl/dm_clock_gate.sv
-$root/tb/models/ICGx2_ASAP7_75t_L.sv
-JOB
+  {
+    printf '[options]\nmode prove\ndepth 8\nmulticlock %s\n\n[engines]\nsmtbmc yices\n\n[script]\n' "$multiclock"
+    printf 'read_slang'
+    for source in "$@"; do
+      printf ' %s' "$(basename "$source")"
+    done
+    if [ "$multiclock" = on ]; then
+      printf '\nread_verilog -sv -formal %s.sv\n' "$harness"
+    else
+      # A harness that looks into the design by hierarchical names goes through the same reader
+      printf ' %s.sv --top %s\n' "$harness" "$harness"
+    fi
+    printf 'prep -top %s\n\n[files]\n' "$harness"
+    echo "$root/tests/formal/$harness.sv"
+    for source in "$@"; do
+      echo "$source"
+    done
+  } > "$build/$job/job.sby"
   (cd "$build/$job" && timeout 600 sby -f job.sby > sby.log 2>&1) || true
   if grep -q "DONE (PASS" "$build/$job/sby.log"; then
     echo pass
@@ -68,21 +67,33 @@ fault() {
   fi
 }
 
+multiclock=on
+gate_files="$root/rtl/dm_clock_gate.sv $root/tb/models/ICGx2_ASAP7_75t_L.sv"
 for pair in "counter_saturation dm_rx_counters.sv" "histogram_saturation dm_tx_histogram.sv"; do
   set -- $pair
   harness=$1
   module=$2
 
   echo "formal: proving $harness"
-  expect "$harness" "$(prove "$harness" "$harness" "$root/rtl/$module")" pass
+  expect "$harness" "$(prove "$harness" "$harness" "$root/rtl/$module" $gate_files)" pass
 
   mkdir -p "$build/${harness}_wrap" "$build/${harness}_carry"
   fault "$module" "${harness}_wrap" 's/full <= 1.b1;/high <= high + 24'"'"'d1;/'
-  expect "${harness}_wrap" "$(prove "${harness}_wrap" "$harness" "$build/${harness}_wrap/$module")" fail
+  expect "${harness}_wrap" "$(prove "${harness}_wrap" "$harness" "$build/${harness}_wrap/$module" $gate_files)" fail
 
   fault "$module" "${harness}_carry" 's/        carry <= 1.b0;\(.*\)$/        carry <= carry;\1/'
-  expect "${harness}_carry" "$(prove "${harness}_carry" "$harness" "$build/${harness}_carry/$module")" fail
+  expect "${harness}_carry" "$(prove "${harness}_carry" "$harness" "$build/${harness}_carry/$module" $gate_files)" fail
 done
+
+# The AXI quiet register changes only at rising AXI edges (its multicycle path)
+multiclock=off
+clock_files="$root/rtl/dm_sync.sv $root/rtl/dm_clock_mux.sv $root/tb/models/AO22x2_ASAP7_75t_L.sv $root/tb/models/INVx1_ASAP7_75t_L.sv"
+echo "formal: proving quiet_multicycle"
+expect quiet_multicycle "$(prove quiet_multicycle quiet_multicycle "$root/rtl/dm_clock_reset.sv" $clock_files)" pass
+mkdir -p "$build/quiet_multicycle_every_edge"
+fault dm_clock_reset.sv quiet_multicycle_every_edge 's/end else if (!divided) begin/end else begin/'
+expect quiet_multicycle_every_edge "$(prove quiet_multicycle_every_edge quiet_multicycle \
+  "$build/quiet_multicycle_every_edge/dm_clock_reset.sv" $clock_files)" fail
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
