@@ -2,6 +2,19 @@
 
 source flow/load.tcl
 
+# Buffer every data input port
+# repair_design buffers the outputs, and the clock tree takes the clock inputs.
+# Timing repair removes a port buffer that it finds in the way, so each is kept by dont_touch.
+buffer_ports -inputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Buffer and size for slew, load and fanout, scan_en and the scan links included
 estimate_parasitics -placement
 repair_design

@@ -52,9 +52,10 @@ set row_height 0.27
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 set core_margin 2.16
-# The core holds the placed design at 62% utilization, at 1.4:1, until RTL freeze fixes it.
-set core_width 190.0
-set core_height 268.0
+# Outline fixed at RTL freeze (doc/plan.rst, Outline): the clock-tree-built design
+# of run 10 plus its routing-stage repair, at 62% utilization, 1.4:1.
+set core_width 193.75
+set core_height 271.25
 set band_south 15.0
 set band_west 7.0
 set band_east 4.0
