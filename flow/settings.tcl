@@ -52,8 +52,7 @@ set row_height 0.27
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 set core_margin 2.16
-# Outline fixed at RTL freeze (doc/plan.rst, Outline): the clock-tree-built design
-# of run 10 plus its routing-stage repair, at 62% utilization, 1.4:1.
+# The outline is fixed at RTL freeze. Its derivation is in the implementation plan, Floorplan.
 set core_width 193.75
 set core_height 271.25
 set band_south 15.0
