@@ -24,7 +24,7 @@ PLACED := $(BUILD)/5_place
 LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 
-.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci equivalence image check-design check-floorplan check-selftest \
+.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci equivalence equivalence-bad-input image check-design check-floorplan check-selftest \
 	flow-ci early tool-versions clean-flow
 
 # Synthesis
@@ -119,11 +119,23 @@ flow-route-ci: route
 	@$(PYTHON) flow/check_log.py $(BUILD)/logs/check_route_design.log
 	@$(PYTHON) flow/check_route.py $(BUILD)/logs/8_route.log signoff/pending $(DESIGN)
 
-# Equivalence of the routed netlist with the RTL, in the build folder's real path
+# Equivalence of the final netlist with the RTL, in the build folder's real path
 SLOW_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$liberty(slow)' | tclsh)
-equivalence: route
-	@LIBERTY="$(SLOW_LIBERTY)" TOP=$(DESIGN) SCAN_OUT=scan_out PYTHON=$(PYTHON) \
-		$(EQCHECK) $(ROUTED).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL_FILES)
+EQUIV_ENV = LIBERTY="$(SLOW_LIBERTY)" TOP=$(DESIGN) SCAN_OUT=scan_out PYTHON=$(PYTHON)
+equivalence: final
+	@$(EQUIV_ENV) $(EQCHECK) $(FINAL)/$(DESIGN).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL_FILES)
+
+# The proof must find the output buffer of axil_rdata[0] turned into an inverter
+DAMAGED := $(BUILD)/equivalence_damaged
+equivalence-bad-input: final
+	@mkdir -p $(DAMAGED)
+	@$(PYTHON) scripts/damage_netlist.py $(FINAL)/$(DESIGN).v $(DAMAGED)/$(DESIGN).v 'axil_rdata[0]'
+	@if $(EQUIV_ENV) $(EQCHECK) $(DAMAGED)/$(DESIGN).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence_damaged \
+		$(RTL_FILES) > $(DAMAGED)/run.log 2>&1; then \
+		echo "equivalence-bad-input: FAIL, the damaged netlist passed"; exit 1; fi
+	@tail -3 $(DAMAGED)/run.log
+	@grep -q "failed with exit 1 " $(DAMAGED)/run.log || { echo "equivalence-bad-input: FAIL, no difference was proven"; exit 1; }
+	@echo "equivalence-bad-input: PASS, the damaged netlist differs"
 
 # Picture of the placed layout
 image: place
@@ -148,7 +160,7 @@ check-selftest: place
 flow-ci: place check-design check-floorplan check-selftest
 
 # Continuous integration
-ci: model formal unit function flow-ci early
+ci: model formal unit function flow-ci early flow-route-ci equivalence
 	@echo "ci: every step passed"
 
 # Reference model tests and the generated cases
@@ -188,17 +200,19 @@ clean-flow:
 # Own checks of what sign-off does not measure, on the final layout once it exists
 CHECKS := build/checks
 CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(PLACED).def)
-CHECK_SPEF ?=
+# Parasitics from a sign-off run's folder (SS.spef, FF.spef), else the layout's own extraction
+CHECK_SPEF_DIR ?=
+check_spef = $(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$(1).spef)
 CHECK_OUT = $(CHECKS)/$(basename $(notdir $(CHECK_LAYOUT)))
 CHECK_RUN := scripts/run_check.sh
-CHECK_ENV = env CHECK_DEF=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF)
+CHECK_ENV = env CHECK_DEF=$(CHECK_LAYOUT)
 
 .PHONY: checks check-clock check-vt check-utilization check-scan check-xcheck check-b0 check-bad-inputs
 
 checks: check-clock check-vt check-utilization check-scan check-xcheck check-b0
 
 check-clock:
-	@$(CHECK_RUN) clock $(CHECK_OUT)/clock.log $(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/clock_check.tcl
+	@$(CHECK_RUN) clock $(CHECK_OUT)/clock.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,SS) $(OPENROAD) -no_init -exit scripts/clock_check.tcl
 
 check-vt:
 	@$(CHECK_RUN) vt_share $(CHECK_OUT)/vt_share.log $(PYTHON) scripts/vt_share.py $(CHECK_LAYOUT) --synthesized $(NETLIST)
@@ -218,12 +232,22 @@ check-xcheck:
 	@$(CHECK_RUN) xcheck $(CHECKS)/xcheck.log tools/xcheck.sh
 
 check-b0:
-	@$(CHECK_RUN) b0_trial_slow $(CHECK_OUT)/b0_trial_slow.log $(CHECK_ENV) CHECK_CORNER=slow \
+	@$(CHECK_RUN) b0_trial_slow $(CHECK_OUT)/b0_trial_slow.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,SS) CHECK_CORNER=slow \
 		CHECK_LIST=$(CHECK_OUT)/b0_hold_slow.txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
-	@$(CHECK_RUN) b0_trial_fast $(CHECK_OUT)/b0_trial_fast.log $(CHECK_ENV) CHECK_CORNER=fast \
+	@$(CHECK_RUN) b0_trial_fast $(CHECK_OUT)/b0_trial_fast.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,FF) CHECK_CORNER=fast \
 		CHECK_LIST=$(CHECK_OUT)/b0_hold_fast.txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
 
 # Each check must fail on its bad input
 check-bad-inputs:
 	CHECKS=$(CHECKS) PLACED_DEF=$(PLACED).def CHECK_LAYOUT=$(CHECK_LAYOUT) NETLIST=$(NETLIST) \
 		OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) scripts/check_bad_inputs.sh
+
+# Whole sign-off: the flow to the GDS as far as it changed, the command, then the own checks
+SIGNOFF_OUT := build/signoff/full
+.PHONY: signoff
+signoff: final
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	echo "signoff: sign-off exit and own checks give status $$status"; exit $$status
