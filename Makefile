@@ -24,7 +24,7 @@ PLACED := $(BUILD)/5_place
 LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 
-.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci equivalence equivalence-bad-input image check-design check-floorplan check-selftest \
+.PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci views equivalence equivalence-bad-input image check-design check-floorplan check-selftest \
 	flow-ci early tool-versions clean-flow
 
 # Synthesis
@@ -111,6 +111,18 @@ final: route
 		QT_QPA_PLATFORM=offscreen FLOW_IMAGE_ROUTES=1 FLOW_DEF=$(FINAL)/$(DESIGN).def FLOW_IMAGE=$(FINAL)/$(DESIGN).png \
 		$(OPENROAD) -no_init -exit flow/image.tcl'
 	@ls -l $(FINAL)
+
+# Hand-off views: abstract, parasitics and one timing model per corner, each corner in a session of its own
+VIEWS := $(BUILD)/views
+views: route
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	@for corner in slow fast; do \
+		echo "views: $$corner corner, log in $(BUILD)/logs/views_$$corner.log"; \
+		$(LAYOUT_ENV) FLOW_INPUT=$(ROUTED).odb VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/func.sdc \
+			$(PNR) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+		grep -E "^worst slack" $(BUILD)/logs/views_$$corner.log; \
+	done
+	@ls -l $(VIEWS)
 
 # Continuous integration through the detailed route
 flow-route-ci: route
