@@ -1,0 +1,19 @@
+name,figure,value
+arete_dm,bench_rx_amplitudes_per_cycle,38.4
+arete_dm,bench_rx_latency_cycles,30
+arete_dm,bench_tx_amplitudes_per_cycle,38.4
+arete_dm,bench_tx_latency_cycles,30
+arete_dm,cell_area_um2,18723
+arete_dm,core_area_um2,52574.6
+arete_dm,die_area_um2,54602.5
+arete_dm,excepted_endpoints,18
+arete_dm,exceptions,10
+arete_dm,hold_slack_ns,0.010171
+arete_dm,max_delays_ns,2.709
+arete_dm,multicycles,3
+arete_dm,period_ns,0.709
+arete_dm,power_mw,171.76
+arete_dm,setup_slack_ns,0.008812
+arete_dm,synth_cells,85027
+arete_dm,timed_endpoints,110136
+arete_dm,wire_length_um,952001
