@@ -40,10 +40,11 @@ First review
      - high
      - The divider is clocked from the first trunk buffer, and the AXI tree
        is delayed to within 30 ps of the core registers' mean.
-     - own clock check (``make check-clock``): on the first routed layout
-       the AXI registers sit 21.9 ps after the core mean and the
-       ``axil_aclk`` pin 38.6 ps (open); sign-off setup and hold on the
-       crossings
+     - own clock check (``make check-clock``) on run 12 with sign-off's
+       parasitics: the AXI registers sit 28.0 ps before the core mean and
+       the ``axil_aclk`` pin 16.1 ps before it, AXI insertion 285.5 ps;
+       sign-off setup, hold and port skew on both clocks pass. The tree
+       builder, not the planned trunk, feeds the divider
    * - R3
      - Clock gates add 60 to 75 ps, so gated and free registers under one
        tap differ by more than the skew limit. An SRAM clock pin on a leaf
@@ -51,19 +52,22 @@ First review
      - high
      - Every leaf group sits behind a gate at one depth, free groups behind
        an always-on gate, and each SRAM clock pin has its own buffer.
-     - own clock check per tile: 30.7 ps worst skew within a tile and
-       48.6 ps worst clock-pin transition on the first routed layout; the
-       tree builder stands in for the planned gate stage (open); sign-off
-       clocks and electrical checks
+     - own clock check per tile on run 12: 28.7 ps worst skew within a
+       tile, 56.7 ps worst clock-pin transition, SRAM clock pins -7.3 to
+       +25.5 ps from their tile's mean; sign-off clocks and electrical
+       checks pass. The tree builder stands in for the planned gate stage
+       (open)
    * - R4
      - The 1,392 SRAM input pins and the scan links have bunched hold
        slacks, so the 5 ps step from A0 to B0 can exceed 3% of instances.
      - high
      - SRAM clocks arrive about 15 ps ahead of their launching flops. A B0
        trial on the first routed A0 database sets A0's repair margins.
-     - B0 trial (``make check-b0``) on the first routed layout: 1 endpoint
-       at SS and none at FF fail hold at 10 ps, 2 nets exceed 75 ps; hold
-       buffers 1.47% of cell area; the ECO's count (open)
+     - B0 trial (``make check-b0``) on run 12 with sign-off's parasitics:
+       no endpoint fails hold at 10 ps at SS or FF, and one data net
+       exceeds 75 ps at SS; hold buffers 1.67% of cell area. A0 keeps its
+       repair margins (5 ps after the tree, 4 ps after routing). The ECO's
+       own count is open
    * - R5
      - With payload fields in plain order, one amplitude error that changes
        a bottom class shifts every later field.
@@ -103,7 +107,9 @@ First review
      - medium
      - 2,600 um2 added for clock, hold and repair cells, narrow edge bands,
        outline set at RTL freeze.
-     - first placement's utilization by region in runs/
+     - first placement's utilization by region in runs/; the outline at
+       RTL freeze holds the routed run 12 at 60.2% (own utilization
+       check)
    * - R10
      - One 8-bit entry per forward SRAM word caps all class tables at 256
        entries.

@@ -8,8 +8,9 @@ the ports and registers do is in the Arete-DM interface specification.
 Views
 -----
 
-``make final`` writes the layout views from the routed database. The
-abstract, the timing views and the parasitics are not built yet.
+``make final`` writes the layout views from the routed database, and
+``make views`` writes the abstract, the parasitics and one timing model for
+each corner. The figures below are from run 12.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +30,24 @@ abstract, the timing views and the parasitics are not built yet.
    * - constraints, one file for each mode
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - written
-   * - abstract (LEF)
-     - 
-     - not built
-   * - timing, one file for each corner (Liberty)
-     - 
-     - not built
+   * - abstract (LEF), 198.072 x 275.670 um
+     - ``build/flow/views/arete_dm.lef``
+     - built
+   * - timing at SS and FF (Liberty)
+     - ``build/flow/views/arete_dm_slow.lib``, ``arete_dm_fast.lib``
+     - built
    * - parasitics (SPEF)
-     - 
-     - not built
+     - ``build/flow/views/arete_dm.spef``
+     - built
 
-Write each timing view in a session with one corner loaded, from a
-constraint file without the input driving cells, so that the fast view keeps
-its own clock-to-output delays.
+Each timing model is written in a session with only its own corner loaded,
+so the fast model keeps its own clock-to-output delays (265 ps from ``clk``
+to ``tx_amp_valid`` at FF, 431 ps at SS). The models are written from the
+functional constraints without the input driving cells, so that no driving
+cell is counted into the input arcs. They leave out the multicycle path
+from the AXI quiet register to the AXI handshake outputs, so those outputs
+appear one core cycle tighter than they are. The SRAMs have a typical view
+only, so arcs through them are estimates.
 
 Placement in the DSP
 --------------------
@@ -78,7 +84,10 @@ The block's tree reaches its registers in at most 380 ps (450 ps for the AXI
 registers behind the divider) with at most 60 ps of skew. The port budgets
 of the specification count from the mean arrival at the registers, so
 balance the DSP's tree to the insertion delay that the timing view gives at
-the ``clk`` pin.
+the ``clk`` pin. On run 12, with sign-off's SS parasitics, the core
+registers see the clock 275.5 to 304.2 ps after the pin (mean 286.0 ps) and
+the SRAM clock pins at most 316.2 ps late; the AXI registers see it 251.8 to
+264.9 ps after the pin, and ``axil_aclk`` leaves at 289.7 ps.
 
 ``axil_aclk`` is an output. The block divides ``clk`` by two and forwards
 the result, and the AXI4-Lite master must take its inputs and launch its

@@ -328,12 +328,26 @@ utilization (cells, taps and macros over the core). The first estimate:
    * - total, at 62%
      - core of about 45,500
 
-That gives a core of about 180 um by 254 um. The first placement on that
+That gave a core of about 180 um by 254 um. The first placement on that
 core reached 68 to 69% after repair, because placement adds about 27,600
-buffers and 9,600 tap cells to the 84,920 synthesized cells, so the core is
-now 190 um by 268 um (1.41:1), where placement reaches 60.9%. The outline is
-fixed at RTL freeze from a placed design with its clock tree. The regions
-below are placement guides, not fences.
+buffers and 9,600 tap cells to the 84,920 synthesized cells, and the core
+grew to 190 um by 268 um. On that core the clock-tree-built design of run 10
+held 62.4% and the routed one 63%, because hold repair on the routed wires
+adds about 1%.
+
+The outline was fixed at RTL freeze from those figures. The routed area of
+run 10 (32,232 um2, cells, taps and macros) at 62% gives 51,990 um2, and the
+core was rounded up to 193.752 um by 271.350 um (52,575 um2, 1.40:1, 1,005
+rows). The die adds a 2.16 um margin on each side and is 198.072 um by
+275.670 um. On this outline the clock-tree-built design of run 12 holds 61%
+and the routed one 60%, which leaves about 950 um2 for the B0 hold and
+transition ECO before 62% is reached.
+
+The RTL is frozen with this outline, at the state of commit 0d5ab18. A later
+RTL change needs a reason from a report, a review finding or a failing
+test.
+
+The regions below are placement guides, not fences.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,10 @@ Each row is one run of the flow at full size, ``LANES = 12``, at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 21 ps setup uncertainty. Slack
 before the clock tree is with ideal clocks. The records explain the runs
 that decided something. Runs 3 to 8 (A to G in their record) used earlier
-versions of the clock tree and routing scripts that ce40dc5 holds.
+versions of the clock tree and routing scripts that ce40dc5 holds. From run
+11 on, the slack and hold figures are sign-off's, on its own extraction,
+and the core is the outline of RTL freeze, 193.752 x 271.350 um in a die of
+198.072 x 275.670 um; before, they are the flow's.
 
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC    area um2   record
@@ -20,4 +23,6 @@ run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   over
 8     before ce40dc5       final, GDS      -57.0     -0.285     +1.9        0         0      32,035     r03_clock_tree_and_route.rst
 9     02bfd70              placement       +9.5      0.0        not timed   n/a       n/a    30,956     CI run of that commit
 10    d293c9b              final, GDS      +7.7      0.0        +8.7        0         0      32,232     r04_routed_after_fixes.rst
+11    before 02434d6       sign-off        +11.4     0.0        +5.3        0         0      31,945     r05_outline_and_signoff.rst
+12    8117ce6              sign-off        +8.8      0.0        +10.2       0         0      31,645     r05_outline_and_signoff.rst
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
