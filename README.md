@@ -75,7 +75,10 @@ the flow through detailed routing and the equivalence proof.
 Open (see `signoff/pending`): the mutant bar (25 of 30; the five survivors
 need conditions that the ports cannot produce), the plan's own clock trunk
 and H-tree (the tree builder stands in and meets the insertion and skew
-limits), and the B0 ECO.
+limits), and the B0 ECO. `make signoff` has not yet run as one command; its
+three steps (the flow, the whole sign-off with `--record`, the own checks on
+sign-off's parasitics) were run one after another on run 12. On a clean
+checkout with an empty HOME, `.ci/run` passed in 33 minutes.
 
 ## Using the repository
 
