@@ -91,3 +91,7 @@ max = 30
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 30
+
+[[goal]]
+figure = "die_area_um2"
+max = 54603
