@@ -1,5 +1,7 @@
 # Arete-DM synthesis
 
+# Effort, before the settings so that a trial's own file can change it
+set synth_effort high
 source flow/settings.tcl
 set out_dir $::env(SYNTH_OUT_DIR)
 set report_dir $out_dir/reports

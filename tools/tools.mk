@@ -4,9 +4,11 @@
 SYNTH_TOOL := gatesyn
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
-# Place and route runs the OpenROAD scripts under flow/.
+# Place and route runs the OpenROAD scripts under flow/. The layout settings source the tool's own
+# commands and their settings from PNR_SETUP.
 PNR_TOOL := laypnr
-PNR = $(PNR_TOOL) -exit
+PNR_SETUP := tools/layout.tcl
+PNR = env FLOW_TOOL_SETUP=$(PNR_SETUP) $(PNR_TOOL) -exit
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; poppy --version; eqcheck --version
 

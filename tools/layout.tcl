@@ -1,0 +1,46 @@
+# Arete-DM layout tool setup
+
+# Effort and sign-off aim of every layout stage
+set layout_effort normal
+set layout_signoff_aim 0
+
+# Placement seed
+set place_seed 1
+
+# Clock tree bounds and post-tree repair effort
+set cts_max_skew 40
+set cts_max_slew 40
+set cts_effort high
+
+# Set the effort and the sign-off aim once the design and constraints are read
+proc stage_setup {} {
+    if {$::layout_signoff_aim} {
+        # Port budgets here are fixed times, not shares of the period.
+        set_signoff_aim -ports 0
+    }
+    set_effort $::layout_effort
+}
+
+# Raise the effort for the repair behind the clock tree
+proc tree_repair_setup {} {
+    set_effort $::cts_effort
+}
+
+# Place with the seed of the run
+proc run_global_placement {args} {
+    global_placement {*}$args -random_seed $::place_seed
+}
+
+# Build the tree within the skew and slew bounds
+# The tree builder spends skew on timing unless it is bounded. Gates are not cloned, so that every leaf
+# group stays behind its own RTL gate.
+proc build_clock_tree {args} {
+    clock_tree_synthesis {*}$args -max_skew $::cts_max_skew -max_slew $::cts_max_slew -no_gate_clones
+}
+
+# Repair on extracted wires, route again and keep only the rounds that gain
+proc repair_routed_design {setup_margin hold_margin} {
+    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+        -extract_args "-ext_model_file $::platform_dir/rcx_patterns.rules" \
+        -route_args "-droute_end_iter $::route_iterations"
+}
