@@ -33,10 +33,8 @@ set root_net [$divider_clock getNet]
 $divider_clock disconnect
 
 # Build the tree
-# Gates are not cloned, so that every leaf group stays behind its own RTL gate.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr $cts_ndr -no_gate_clones
+build_clock_tree -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr
 
 # Time with the built tree
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.
@@ -219,7 +217,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold at both corners
-set_effort $cts_effort
+tree_repair_setup
 repair_timing -setup -setup_margin $cts_setup_margin
 foreach cell $hold_cells {
     unset_dont_use [get_lib_cells */$cell]

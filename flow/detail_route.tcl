@@ -16,9 +16,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_ite
 # Repair on extracted wires
 # The routed clock tree is faster than its estimate, the core tree more than the AXI tree, so the
 # crossings into the AXI domain lose hold that only extraction shows.
-repair_routed_timing -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
-    -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-    -route_args "-droute_end_iter $route_iterations"
+repair_routed_design $route_setup_margin $route_hold_margin
 
 # Fill the empty sites
 filler_placement $fill_cells

@@ -82,7 +82,7 @@ dict for {inst place} $seeds {
     $inst setPlacementStatus PLACED
 }
 
-global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
+run_global_placement -skip_initial_place -timing_driven -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

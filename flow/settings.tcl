@@ -41,7 +41,6 @@ set scan_flop_map {
 
 # Synthesis
 set synth_threads 8
-set synth_effort high
 set synth_slvt_share_max 0.35
 
 # Floorplan
@@ -108,10 +107,7 @@ set scan_sync_pattern {*sync*}
 set guide_passes 6
 set guide_fanout_max 32
 set place_density 0.62
-set place_seed 1
 set place_setup_margin 0.0
-set layout_effort normal
-set layout_signoff_aim 0
 set layout_threads 8
 
 # Clock tree
@@ -122,8 +118,6 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx
 set cts_sink_buffer BUFx8_ASAP7_75t_SL
 set cts_cluster_size 24
 set cts_cluster_diameter 20
-set cts_max_skew 40
-set cts_max_slew 40
 set cts_ndr root_only
 set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
@@ -142,7 +136,6 @@ set forward_offset_max 15
 set forward_buffers_max 12
 
 # Post-tree repair
-set cts_effort high
 set cts_setup_margin 5
 # B0 adds 5 ps of hold uncertainty, so A0 keeps part of it in hand.
 set cts_hold_margin 5
@@ -165,6 +158,11 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 # Targets the floorplan check holds the layout to
 set target_utilization_max 0.62
 set target_scan_chain_spread 0.10
+
+# Add the settings of the layout tool's own commands
+if {[info exists ::env(FLOW_TOOL_SETUP)] && $::env(FLOW_TOOL_SETUP) ne ""} {
+    source $::env(FLOW_TOOL_SETUP)
+}
 
 # A trial can override any of these from a file of its own
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
