@@ -21,7 +21,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED := $(BUILD)/5_place
-LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk $(PNR_SETUP)
 LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 
 .PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci views equivalence equivalence-bad-input image check-design check-floorplan check-selftest \
