@@ -25,14 +25,9 @@ plain_step tree_repair_setup {} {}
 plain_step run_global_placement {args} { global_placement {*}$args }
 plain_step build_clock_tree {args} { clock_tree_synthesis {*}$args }
 
-# Repair routed timing as an incremental change, then route the touched nets again
+# Leave the routed design as the global route stage repaired it
+# OpenROAD 26Q2 stopped (RSZ-0074) or crashed when it repaired a block after the detailed route, so
+# without the tool's own step the routed design is only timed.
 plain_step repair_routed_design {setup_margin hold_margin} {
-    global platform_dir route_iterations
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -droute_end_iter $route_iterations
+    puts "repair_routed_design: no repair after the detailed route"
 }
