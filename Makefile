@@ -102,15 +102,29 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DI
 GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 final: route
 	@$(STAGE) --name final --stamp $(BUILD)/9_final.stamp --log $(BUILD)/logs/9_final.log \
-		--inputs $(ROUTED).stamp $(LAYOUT_COMMON) flow/final.tcl flow/gds.py flow/image.tcl \
+		--inputs $(ROUTED).stamp $(LAYOUT_COMMON) flow/final.tcl flow/gds.py flow/image.tcl flow/floorplan_picture.py \
 		--outputs $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png \
+		$(FINAL)/$(DESIGN)_floorplan.png \
 		--variables FLOW_SETTINGS -- sh -c '\
 		$(LAYOUT_ENV) FLOW_INPUT=$(ROUTED).odb FLOW_OUTPUT=$(FINAL)/$(DESIGN) FLOW_FINAL_DIR=$(FINAL) $(PNR) flow/final.tcl && \
 		GDS_TOP=$(DESIGN) GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 		GDS_BLACK_BOXES="^fakeram" GDS_DEF=$(FINAL)/$(DESIGN).def GDS_OUT=$(FINAL)/$(DESIGN).gds $$PYTHON_EXE flow/gds.py && \
 		QT_QPA_PLATFORM=offscreen FLOW_IMAGE_ROUTES=1 FLOW_DEF=$(FINAL)/$(DESIGN).def FLOW_IMAGE=$(FINAL)/$(DESIGN).png \
-		$(OPENROAD) -no_init -exit flow/image.tcl'
+		$(OPENROAD) -no_init -exit flow/image.tcl && \
+		$(PYTHON) flow/floorplan_picture.py $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN)_floorplan.png \
+		$(addprefix --lef ,$(GDS_LEFS))'
 	@ls -l $(FINAL)
+
+# Worst setup endpoints of the final layout at SS, on sign-off's parasitics
+PATHS_SPEF ?= build/signoff/full/parasitics/SS.spef
+.PHONY: paths
+paths:
+	@mkdir -p $(BUILD)/reports
+	@CHECK_DEF=$(FINAL)/$(DESIGN).def CHECK_SPEF=$(PATHS_SPEF) CHECK_REPORT=$(BUILD)/reports/worst_paths.txt \
+		$(OPENROAD) -no_init -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths.log 2>&1 || \
+		{ tail -5 $(BUILD)/logs/worst_paths.log; exit 1; }
+	@grep -E "^worst" $(BUILD)/logs/worst_paths.log
+	@grep -E "^(Startpoint|Endpoint)|slack \(" $(BUILD)/reports/worst_paths.txt | paste - - - | awk '{print $$(NF-2), $$2, $$4}' | head -20
 
 # Hand-off views: abstract, parasitics and one timing model per corner, each corner in a session of its own
 VIEWS := $(BUILD)/views
