@@ -14,3 +14,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; poppy --version;
 
 # Equivalence of a layout netlist with the RTL
 EQCHECK := tools/eqcheck.sh
+
+# B0 ECO: the layout tool's own settings for the ECO stage
+ECO_TOOL_HOOK := tools/eco_hook.tcl
+
+# Equivalence of a layout netlist with an earlier one, register by register
+EQCHECK_NETLISTS := tools/eqcheck_netlists.sh
