@@ -277,3 +277,5 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	echo "signoff: sign-off exit and own checks give status $$status"; exit $$status
+
+include eco/eco.mk
