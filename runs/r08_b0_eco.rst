@@ -41,9 +41,10 @@ The change is one buffer and three resized cells. The net's driver
 was added, ``rebuffer10346`` went from BUFx3 SLVT to BUFx2 RVT and
 ``load_slew101178`` from BUFx2 RVT to LVT. That is 4 of A0's 116,813
 instances, against the limit of 3,504 (3%). The hold repair found no end to
-mend. With a hold margin of exactly 0, the repair also padded ends that meet
-hold narrowly and added 740 buffers and resized 89 cells (833 changes), so
-the stage runs with a margin just under zero.
+mend. With a hold margin of exactly 0, the repair also padded 443 ends that
+meet hold narrowly, with 319 buffers and 27 resized cells (350 changes in
+all), and with a margin of 2 ps it made 833 changes. The stage therefore
+runs with a margin just under zero, which repairs only ends that miss.
 
 Results
 -------
