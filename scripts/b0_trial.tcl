@@ -79,14 +79,26 @@ if {$spef ne ""} {
 
 # Refuse timing on wires without parasitics
 if {$spef ne "" || [$clock_net getWire] ne "NULL"} {
-    with_output_to_variable annotation { report_parasitic_annotation }
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         fail "no parasitic annotation report"
     }
-    if {$unannotated > 100} {
-        fail "$unannotated drivers have no parasitics"
+
+    # Outputs that drive nothing have no wire, so only drivers with a load count
+    set loaded 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr loaded
+        }
     }
-    puts "b0_trial: $unannotated drivers without parasitics"
+    if {$loaded > 100} {
+        fail "$loaded drivers with a load have no parasitics"
+    }
+    puts "b0_trial: $unannotated drivers without parasitics, $loaded of them with a load"
 }
 
 # Constraints, with propagated clocks once the tree is built
