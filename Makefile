@@ -126,17 +126,20 @@ paths:
 	@grep -E "^worst" $(BUILD)/logs/worst_paths.log
 	@grep -E "^(Startpoint|Endpoint)|slack \(" $(BUILD)/reports/worst_paths.txt | paste - - - | awk '{print $$(NF-2), $$2, $$4}' | head -20
 
-# Hand-off views: abstract, parasitics and one timing model per corner, each corner in a session of its own
-VIEWS := $(BUILD)/views
-views: route
-	@mkdir -p $(VIEWS) $(BUILD)/logs
-	@for corner in slow fast; do \
-		echo "views: $$corner corner, log in $(BUILD)/logs/views_$$corner.log"; \
-		$(LAYOUT_ENV) FLOW_INPUT=$(ROUTED).odb VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/func.sdc \
-			$(PNR) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
-		grep -E "^worst slack" $(BUILD)/logs/views_$$corner.log; \
-	done
-	@ls -l $(VIEWS)
+# Hand-off views of each revision: GDS, DEF, netlist, abstract, a timing model and sign-off's parasitics per
+# corner, and the constraints of each mode, in one folder per revision with a list of the files
+HANDOFF := build/handoff
+HANDOFF_ENV = HANDOFF_PNR="$(PNR)" HANDOFF_TOP=$(DESIGN)
+.PHONY: views views-a0 views-b0
+views: views-a0 views-b0
+
+views-a0: final
+	@$(HANDOFF_ENV) flow/handoff.sh A0 $(ROUTED).odb $(FINAL) $(SIGNOFF_OUT)/parasitics $(HANDOFF)/A0 \
+		constraints/func.sdc constraints/shift.sdc
+
+views-b0: eco
+	@$(HANDOFF_ENV) HANDOFF_NAME=$(ECO_NAME) flow/handoff.sh B0 $(ECO_DIR)/9_eco.odb $(ECO_DIR)/final \
+		$(B0_SIGNOFF_OUT)/parasitics $(HANDOFF)/B0 $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc
 
 # Continuous integration through the detailed route
 flow-route-ci: route
@@ -268,14 +271,20 @@ check-bad-inputs:
 	CHECKS=$(CHECKS) PLACED_DEF=$(PLACED).def CHECK_LAYOUT=$(CHECK_LAYOUT) NETLIST=$(NETLIST) \
 		OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) scripts/check_bad_inputs.sh
 
-# Whole sign-off: the flow to the GDS as far as it changed, the command, then the own checks
+# Whole sign-off of both revisions: A0's flow to the GDS as far as it changed, A0's sign-off and own checks,
+# then the B0 ECO on A0's routed database with its sign-off and own checks. --record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
-.PHONY: signoff
-signoff: final
+SIGNOFF_FLAGS ?= --record
+.PHONY: signoff signoff-a0
+signoff:
+	@status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	echo "signoff: A0 and B0 sign-off and own checks give status $$status"; exit $$status
+
+signoff-a0: final
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	echo "signoff: sign-off exit and own checks give status $$status"; exit $$status
-
-include eco/eco.mk
+	echo "signoff-a0: sign-off exit and own checks give status $$status"; exit $$status

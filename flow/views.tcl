@@ -24,11 +24,17 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-set spef $view_dir/$::env(FLOW_TOP).spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+# Time with sign-off's parasitics of this corner where given, else extract the routed wires
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    puts "Parasitics from $::env(VIEW_SPEF)"
+    read_spef $::env(VIEW_SPEF)
+} else {
+    set spef $view_dir/$::env(FLOW_TOP)_$corner.spef
+    puts "Parasitics extracted from the routed wires into $spef"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
