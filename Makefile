@@ -288,3 +288,6 @@ signoff-a0: final
 	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	echo "signoff-a0: sign-off exit and own checks give status $$status"; exit $$status
+
+# B0 ECO and its sign-off
+include eco/eco.mk
