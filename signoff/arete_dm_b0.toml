@@ -14,11 +14,12 @@ synth = "$a0/synth/arete_dm.v"
 def = "build/eco/final/arete_dm_b0.def"
 gds = "build/eco/final/arete_dm_b0.gds"
 
-# The ECO may add, resize and move cells and reroute the signal layers. M5 to M7 carry signal wires beside
-# the straps, so the power grid is held on the layers that carry power alone: V7, M8, V8 and M9.
+# The ECO may add, resize and move cells and reroute the signal layers, so placement is not kept: a resized
+# cell can be legalized a site or a row away. M5 to M7 carry signal wires beside the straps, so the power
+# grid is held on the layers that carry power alone: V7, M8, V8 and M9.
 [frozen]
 start = "$a0/final/arete_dm.def"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
