@@ -1,9 +1,10 @@
 #!/bin/sh
 # Formal proofs
 # Proves for the RX counters and the TX histogram that no 48-bit counter goes
-# down or jumps by more than one word's count, and that the AXI quiet register
-# changes only at rising AXI edges, then shows that each proof fails on a
-# faulty copy.
+# down or jumps by more than one word's count, that the AXI quiet register
+# changes only at rising AXI edges, and that the forward top arbiter sees at
+# most one new request and one waiting request per cycle, then shows that
+# each proof fails on a faulty copy.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -94,6 +95,26 @@ mkdir -p "$build/quiet_multicycle_every_edge"
 fault dm_clock_reset.sv quiet_multicycle_every_edge 's/end else if (!divided) begin/end else begin/'
 expect quiet_multicycle_every_edge "$(prove quiet_multicycle_every_edge quiet_multicycle \
   "$build/quiet_multicycle_every_edge/dm_clock_reset.sv" $clock_files)" fail
+
+# One new top request per cycle and no waiting request at the forward arbiter
+# Clock gates and SRAMs are cut out, because they hold data only.
+request_files="$root/rtl/dm_pkg.sv $root/tests/formal/cut_cells.sv"
+tx_files="$root/rtl/dm_tx_dispatch.sv $root/rtl/dm_fwd_ram.sv $root/rtl/dm_fwd_engine.sv"
+check_file="$root/tests/formal/top_arbiter_check.sv"
+echo "formal: proving tx_top_requests"
+expect tx_top_requests "$(prove tx_top_requests tx_top_requests $request_files $tx_files \
+  "$root/rtl/dm_top_arbiter.sv" "$check_file")" pass
+
+mkdir -p "$build/tx_top_requests_two_lanes"
+fault dm_tx_dispatch.sv tx_top_requests_two_lanes 's/lane_valid <= take ? pointer : .0;/lane_valid <= take ? (pointer | pointer_next) : '"'"'0;/'
+expect tx_top_requests_two_lanes "$(prove tx_top_requests_two_lanes tx_top_requests $request_files \
+  "$build/tx_top_requests_two_lanes/dm_tx_dispatch.sv" "$root/rtl/dm_fwd_ram.sv" "$root/rtl/dm_fwd_engine.sv" \
+  "$root/rtl/dm_top_arbiter.sv" "$check_file")" fail
+
+mkdir -p "$build/tx_top_requests_repick"
+fault dm_top_arbiter.sv tx_top_requests_repick 's/assign eligible = req & ~grant_q & ~rsp_valid_q;/assign eligible = req \& ~grant_q;/'
+expect tx_top_requests_repick "$(prove tx_top_requests_repick tx_top_requests $request_files $tx_files \
+  "$build/tx_top_requests_repick/dm_top_arbiter.sv" "$check_file")" fail
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
