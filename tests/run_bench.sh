@@ -4,6 +4,8 @@
 # Usage: tests/run_bench.sh [TEST...]
 # With TEST names (workload, latency, ...) only those runs are made.
 # DESIGN_JSON selects another design description (default design.json).
+# REQUEST_CHECK=1 binds the top arbiter request check to both arbiters and
+# fails a run on any assertion.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -27,6 +29,15 @@ for model in tb/models/*_ASAP7_*.sv; do
   [[ " $files " == *" $model "* ]] || files="$files $model"
 done
 
+# Bind the request check from outside the sign-off bench
+check_options=""
+if [ "${REQUEST_CHECK:-0}" = 1 ]; then
+  files="$files tests/formal/top_arbiter_check.sv"
+  check_options="--assert"
+  out=build/bench_checked
+  mkdir -p "$out"
+fi
+
 mapfile -t runs < <(design_key '"\n".join(d["bench"]["plusargs"])')
 if [ -z "${runs[0]:-}" ]; then
   echo "$design lists no bench runs"
@@ -36,7 +47,7 @@ fi
 # Build once
 echo "building $top"
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 2 $check_options --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$top" -Mdir "$out/obj" -o bench $incdirs $files > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "build failed, see $out/build.log"
@@ -65,7 +76,7 @@ for plusargs in "${runs[@]}"; do
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | paste -sd ' ' -)
   # Verilator's own closing lines start with "- ".
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     passed=$((passed + 1))
     printf 'PASS %-38s %5d.%01d s  %s\n' "$name" $((elapsed / 1000)) $((elapsed % 1000 / 100)) "$figures"
   else
