@@ -70,7 +70,8 @@
       "+test=errors",
       "+test=resets",
       "+test=control",
-      "+test=wide"
+      "+test=wide",
+      "+test=offsets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -128,6 +128,7 @@ module arete_dm_tb;
   int cycle;
   int watchdog_limit;
   int lanes;
+  int table_lane;
   int aclk_rises;
   bit checking;
   bit core_reset_window;
@@ -1752,6 +1753,143 @@ module arete_dm_tb;
     run_streams("ps64_wide", 40000);
   endtask
 
+  // Table accesses next to soft resets, flushes and core resets
+
+  // Pick a second SRAM word whose checked half differs from word first, so
+  // that a read answered from the last SRAM output is seen.
+  function automatic int other_word(int first, bit high);
+    for (int w = 1; w < 256; w++) begin
+      int candidate;
+      candidate = (first + w) % 256;
+      if ((high ? inv_ram[candidate][63:32] : inv_ram[candidate][31:0])
+          !== (high ? inv_ram[first][63:32] : inv_ram[first][31:0])) begin
+        return candidate;
+      end
+    end
+    return (first + 1) % 256;
+  endfunction
+
+  // Send a command, then read one inverse SRAM half of the lane in LANE_SEL
+  // after the given number of AXI cycles. Offset 0 presents both together;
+  // the read before them makes the slave take the write first.
+  task automatic command_then_read(logic [31:0] command, int offset, int word, bit high);
+    logic [31:0] data;
+    logic [15:0] address;
+    bit read_first;
+    int primer;
+    primer = other_word(word, high);
+    address = INV_RAM + 16'(8 * word) + (high ? 16'h4 : 16'h0);
+    read_expect(INV_RAM + 16'(8 * primer) + (high ? 16'h4 : 16'h0),
+                high ? inv_ram[primer][63:32] : inv_ram[primer][31:0]);
+    if (offset == 0) begin
+      write_read_together(CMD, command, address, data, read_first);
+      if (read_first) fail("read taken before the waiting command after a read");
+    end else begin
+      write_reg(CMD, command);
+      wait_cycles(2 * (offset - 1));
+      read_reg(address, data);
+    end
+    if (data !== (high ? inv_ram[word][63:32] : inv_ram[word][31:0])) begin
+      fail($sformatf("lane %0d: read %04h at offset %0d after command %0d: %08h, expected %08h", table_lane,
+                     address, offset, command, data, high ? inv_ram[word][63:32] : inv_ram[word][31:0]));
+    end
+  endtask
+
+  // Assert rst_n the given cycles after the slave accepts the high half of
+  // an inverse SRAM word. The write may or may not take effect, but it does
+  // so in every lane or in none.
+  task automatic inverse_write_across_reset(int word, int delay, logic [31:0] value);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] first;
+    int waited;
+    write_reg(INV_RAM + 16'(8 * word), inv_ram[word][31:0]);
+    axi_drive_point();
+    axil_awaddr = INV_RAM + 16'(8 * word + 4);
+    axil_wdata = value;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        hold_core_reset(12, 1'b0);
+      end
+      begin
+        waited = 0;
+        forever begin
+          axi_sample_point();
+          if (axil_awready === 1'b1 && axil_wready === 1'b1) break;
+          axi_wait(waited, "table write accepted");
+        end
+        fork
+          begin
+            repeat (delay) @(posedge clk);
+            rst_n <= 1'b0;
+          end
+        join_none
+        axi_drive_point();
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axi_write_response(response);
+        wait (rst_n === 1'b0);
+      end
+    join
+    for (int lane = 0; lane < lanes; lane++) begin
+      write_reg(LANE_SEL, lane);
+      read_reg(INV_RAM + 16'(8 * word + 4), data);
+      if (lane == 0) first = data;
+      if (data !== first || (data !== value && data !== inv_ram[word][63:32])
+          || (response === OKAY && data !== value)) begin
+        fail($sformatf("rst_n %0d cycles after a table write (response %0d): lane %0d holds %08h, lane 0 %08h",
+                       delay, response, lane, data, first));
+      end
+    end
+    inv_ram[word][63:32] = first;
+  endtask
+
+  task automatic test_offsets();
+    logic [31:0] command [2];
+    load_case("ps64_p112");
+    command = '{SOFT_RESET, FLUSH};
+
+    // a table read at each AXI cycle after a soft reset and a flush, in every lane
+    note("table reads after a soft reset and a flush");
+    for (int lane = 0; lane < lanes; lane++) begin
+      table_lane = lane;
+      write_reg(LANE_SEL, lane);
+      for (int c = 0; c < 2; c++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          command_then_read(command[c], offset, 16 * lane + 4 * offset + c, offset[0]);
+        end
+      end
+    end
+
+    // a table read in the first cycle after a core reset, in every lane
+    note("table reads at once after a core reset");
+    for (int lane = 0; lane < lanes; lane++) begin
+      table_lane = lane;
+      write_reg(LANE_SEL, lane);
+      read_expect(INV_RAM + 16'(8 * (lane + 1)), inv_ram[lane + 1][31:0]);
+      core_reset(12, 1'b0);
+      read_first_after_reset(INV_RAM + 16'(8 * (200 + lane) + 4), inv_ram[200 + lane][63:32], 1);
+    end
+
+    // A table write cut by a core reset at each cycle offset. Only the
+    // unused bits change, so the traffic after it keeps its expected data.
+    note("table writes across a core reset");
+    for (int delay = 0; delay < 24; delay++) begin
+      inverse_write_across_reset(100 + delay, delay, inv_ram[100 + delay][63:32] ^ 32'hFFE0_0000);
+    end
+
+    // traffic with the tables as they now stand
+    write_reg(LANE_SEL, 0);
+    arm_streams();
+    limit_words(48);
+    set_run(1'b1);
+    run_streams("ps64_p112 after the offsets", 20000);
+  endtask
+
   // Main
 
   initial begin
@@ -1819,6 +1957,7 @@ module arete_dm_tb;
       "resets": test_resets();
       "control": test_control();
       "wide": test_wide();
+      "offsets": test_offsets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
