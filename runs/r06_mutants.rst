@@ -1,0 +1,169 @@
+Mutant bar: top table contention and reset offsets
+===================================================
+
+Sign-off's mutant check on run 12's sources caught 25 of the 30 mutants
+drawn over all modules, one short of the bar of 26. The five survivors were:
+
+::
+
+   survivor 17 (all): rtl/dm_rx_counters.sv:107: 'full | (carry & (&high))' stuck at 0, in the logic of u_rx_counters.counter_read
+   survivor 18 (all): rtl/dm_top_arbiter.sv:51: bit 10 of '~eligible + 1'b1' stuck at 0, in the logic of u_top_fwd.u_arbiter.pick_any
+   survivor 24 (all): rtl/dm_inv_engine.sv:738: g_lane[9].u_lane.u_inv.body_state[0] stuck at 1 in 'body_state == BODY_FULL'
+   survivor 26 (all): rtl/dm_inv_engine.sv:357: bit 0 of a constant inverted in 'if (clear) begin', in the logic of g_lane[1].u_lane.u_inv.loader_live
+   survivor 29 (all): rtl/dm_inv_engine.sv:195: u_clock_reset.rst stuck at 0 in 'rst | flush', in the logic of g_lane[8].u_lane.u_inv.clear
+
+Survivor 18 changes the pick only when lane 10 is the lowest waiting lane
+and no lane above the last pick waits. Survivor 24 shows a word in the
+inverse packer's late-response state (``BODY_NO_TOP``), which is entered
+only when a top response comes later than the packer needs it. Both need
+two lanes to wait at a top arbiter in one cycle. The mutant check took 14
+minutes at ``-j 4``.
+
+Attempt 1: release offsets at the ports
+---------------------------------------
+
+A lane's top request follows its own reads, so contention was looked for
+where two independent events start reads together: a lane held full that
+drains, and a starved lane that gets a new word. The probe
+(``tests/unit/run_contention_probe.sh``) fills the block with the output
+held, then releases the output and the input with an offset of -30 to +30
+cycles, for every fill that fits, and checks every word. It counts cycles
+with more than one request, with more than one new request and with more
+than one request waiting (contention) at each arbiter, and entries into
+``BODY_NO_TOP``.
+
+::
+
+   PROBE: TX fill 42 does not fit in the block, sweep ends
+   PROBE: RX fill 53 does not fit in the block, sweep ends
+   PROBE: forward arbiter: 158821 cycles with more than one request, 0 with more than one new request, 0 contention cycles
+   PROBE: inverse arbiter: 194309 cycles with more than one request, 0 with more than one new request, 0 contention cycles
+   PROBE: late-response state entered 0 times
+
+That is 29 fills on TX and 40 on RX, 4,209 release points in all. Requests
+overlap in most busy cycles, because each one stays up until its response,
+but no two ever arrive together and none waits. On TX a drain does not
+start reads at all: the forward engine raises its request when the dispatch
+hands it a word, and the dispatch hands out one word per cycle. On RX a
+drain starts the reads of a word that waits behind two others in the same
+lane, while the dispatch and the collector visit the lanes in the same
+order, so the lanes' word counts differ by at most one and such a drain
+does not fall on another lane's first read. This caught no mutant.
+
+Attempt 2: random pacing on all four streams
+--------------------------------------------
+
+The same probe then ran 60 rounds of 640 words each way with every stream
+switched on and off in runs of up to 10 to 60 cycles. Contention and late
+responses stayed at 0 in every round (the counts above include these
+rounds). On an arbiter changed to pick a lane again in its response cycle,
+the same probe counted 738 contention cycles on the inverse arbiter and 61
+entries into ``BODY_NO_TOP``, so the counters work. This caught no mutant.
+
+Attempt 3: a proof at each arbiter
+----------------------------------
+
+A check bound to every ``dm_top_arbiter`` (``tests/formal/top_arbiter_check.sv``)
+asserts at most one new request and at most one waiting request per cycle.
+With the TX dispatch, the twelve forward engines and the forward arbiter,
+it is proved by k-induction, together with the statement that the
+round-robin fallback only ever picks lane 0, so survivor 18 changes nothing
+that the ports can reach. Clock gates and SRAMs are cut out, since only
+data flops sit behind them, and the loader is held off the arbiter, as the
+register block's lock does while lanes are busy (that lock is not part of
+the proof). The proof fails on a dispatch that sends one word to two lanes
+and on an arbiter that picks a lane twice:
+
+::
+
+   formal: tx_top_requests: pass as expected
+   formal: tx_top_requests_two_lanes: fail as expected
+   formal: tx_top_requests_repick: fail as expected
+
+The same check on the RX dispatch, engines and collector, with the gearbox's
+readies left free, stays undecided (``tests/formal/run_rx_requests.sh``):
+induction fails at the engine's own assertion that no top pattern comes
+while the last response is open, from a state that no reset reaches. No
+invariant on the order in which lanes start their reads was written, so
+survivor 24 stays unproved. The bound check also held in all 12 bench runs
+(``REQUEST_CHECK=1 tests/run_bench.sh``, 15.2 s), and it stops the probe on
+the faulty arbiter above.
+
+Attempt 4: table accesses against resets
+----------------------------------------
+
+The new bench run ``+test=offsets`` reads an inverse SRAM half in every
+lane at AXI offsets 0 to 3 after a soft reset and after a flush, reads a
+table first after a core reset in every lane, and asserts ``rst_n`` 0 to 23
+cycles after the slave accepts an inverse table write. The interface
+specification lets a write cut by a core reset take effect or not. The run
+requires it to do either in every lane, because table writes go to every
+lane. Survivor 29 leaves lane 8's inverse engine running in the first cycle
+of a core reset, so that lane alone finishes the cut write. On a copy of the
+RTL with that change in lane 8:
+
+::
+
+   [25785] ERROR rst_n 3 cycles after a table write (response 2): lane 8 holds ffe00104, lane 0 00000104
+   BENCH FAIL
+
+Survivor 26 sends a read-valid pulse from lane 1 two cycles after every
+clear ends. The soft reset and the table read that follows it both pass
+through the register block, which takes one request at a time, and the
+core reset clears the loader's wait, so no table read is waiting when the
+pulse comes. The sweep above did not catch it even with the change in every
+lane.
+
+Result
+------
+
+With the offsets run in the bench, sign-off (``--only
+lock,design,bench,coverage,mutants -j 4``, 15 minutes) caught mutant 29 and
+met the bar:
+
+::
+
+   29,all,caught,test=offsets,"rtl/dm_inv_engine.sv:195: u_clock_reset.rst stuck at 0 in 'rst | flush', in the logic of g_lane[8].u_lane.u_inv.clear"
+   fail pending/all: nothing fails under the pending row arete_dm:mutants:all: remove the row
+
+The mutant row was then taken out of the pending list, and the same
+command passed (14 minutes):
+
+::
+
+   PASS  bench        15 of 15 items passed, 133 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  mutants      2 of 2 items passed, 819 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all modules (bar 26 of 30)
+     - 25 of 30 (83%)
+     - 26 of 30 (87%)
+   * - mutants caught, control logic (bar 14 of 20)
+     - 17 of 20
+     - 17 of 20
+   * - bench runs, time of all runs (``tests/run_bench.sh``)
+     - 11, not measured
+     - 12, 20.7 s (offsets run 1.4 s)
+   * - contention cycles, forward / inverse arbiter
+     - not measured
+     - 0 / 0
+   * - entries into ``BODY_NO_TOP``
+     - not measured
+     - 0
+
+Survivors 17, 18, 24 and 26 remain. Survivor 18 is shown unreachable by the
+TX proof, survivor 24 is not reached by any run or probe and is not proved
+unreachable. Survivor 17 needs a counter at 2**48, and survivor 26 a lane
+table read that is waiting when a clear ends, which the register block never
+has.
+
+Not checked: the RX request proof (undecided), the register lock that keeps
+the loader off the arbiters (assumed in the TX proof), and survivor 17,
+which needs a counter at 2**48 and is covered by the saturation proofs in
+``tests/formal/run.sh`` instead.
