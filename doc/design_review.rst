@@ -40,11 +40,13 @@ First review
      - high
      - The divider is clocked from the first trunk buffer, and the AXI tree
        is delayed to within 30 ps of the core registers' mean.
-     - own clock check (``make check-clock``) on run 12 with sign-off's
-       parasitics: the AXI registers sit 28.0 ps before the core mean and
-       the ``axil_aclk`` pin 16.1 ps before it, AXI insertion 285.5 ps;
-       sign-off setup, hold and port skew on both clocks pass. The tree
-       builder, not the planned trunk, feeds the divider
+     - own clock check (``make check-clock``) on run 13 with sign-off's
+       parasitics: the divider is clocked 70.6 ps after the pin from a
+       buffer at the corner, ahead of the tree; the AXI registers sit
+       25.2 ps and the ``axil_aclk`` pin 14.6 ps before the core mean, AXI
+       insertion 284.9 ps; sign-off setup, hold and port skew on both
+       clocks pass. The tree builder's tree replaces the planned trunk,
+       and the plan's Clock tree section describes what is built
    * - R3
      - Clock gates add 60 to 75 ps, so gated and free registers under one
        tap differ by more than the skew limit. An SRAM clock pin on a leaf
@@ -52,22 +54,24 @@ First review
      - high
      - Every leaf group sits behind a gate at one depth, free groups behind
        an always-on gate, and each SRAM clock pin has its own buffer.
-     - own clock check per tile on run 12: 28.7 ps worst skew within a
-       tile, 56.7 ps worst clock-pin transition, SRAM clock pins -7.3 to
-       +25.5 ps from their tile's mean; sign-off clocks and electrical
-       checks pass. The tree builder stands in for the planned gate stage
-       (open)
+     - own clock check per tile on run 13 with sign-off's parasitics:
+       25.4 ps worst skew within a tile or band, SRAM clock pins -2.9 to
+       +35.7 ps ahead of their tile's mean, each on its own buffer;
+       sign-off clocks and electrical checks pass. 88% of the registers
+       sit behind one gate at 6 to 10 stages from the pin, the rest on
+       the tree's leaves without a gate; the skew limit holds without the
+       always-on gates, as the plan's Clock tree section records
    * - R4
      - The 1,392 SRAM input pins and the scan links have bunched hold
        slacks, so the 5 ps step from A0 to B0 can exceed 3% of instances.
      - high
      - SRAM clocks arrive about 15 ps ahead of their launching flops. A B0
        trial on the first routed A0 database sets A0's repair margins.
-     - B0 trial (``make check-b0``) on run 12 with sign-off's parasitics:
-       no endpoint fails hold at 10 ps at SS or FF, and one data net
-       exceeds 75 ps at SS; hold buffers 1.67% of cell area. A0 keeps its
-       repair margins (5 ps after the tree, 4 ps after routing). The ECO's
-       own count is open
+     - B0 ECO (``make eco``) on run 13 with sign-off's parasitics: no
+       endpoint fails hold at 10 ps at SS or FF (worst +2.5 ps at FF) and
+       64 pins exceed 75 ps at SS; the ECO adds 27 buffers and resizes 13
+       cells, 40 of 115,462 instances against the 3% limit of 3,463. A0
+       keeps its repair margins (5 ps after the tree, 4 ps after routing)
    * - R5
      - With payload fields in plain order, one amplitude error that changes
        a bottom class shifts every later field.

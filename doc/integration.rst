@@ -8,46 +8,49 @@ the ports and registers do is in the Arete-DM interface specification.
 Views
 -----
 
-``make final`` writes the layout views from the routed database, and
-``make views`` writes the abstract, the parasitics and one timing model for
-each corner. The figures below are from run 12.
+Two revisions are delivered. A0 is the layout of the flow, and B0 is A0
+after the B0 ECO (see B0 below). ``make views`` writes one hand-off folder
+for each, ``build/handoff/A0`` and ``build/handoff/B0``, after ``make
+signoff`` has run. Each folder lists its files with their SHA-256 in
+``files.txt``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - state
-   * - layout
-     - ``build/flow/final/arete_dm.gds``
-     - built
-   * - DEF
-     - ``build/flow/final/arete_dm.def``
-     - built
-   * - netlist
-     - ``build/flow/final/arete_dm.v``
-     - built
-   * - constraints, one file for each mode
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - written
-   * - abstract (LEF), 198.072 x 275.670 um
-     - ``build/flow/views/arete_dm.lef``
-     - built
-   * - timing at SS and FF (Liberty)
-     - ``build/flow/views/arete_dm_slow.lib``, ``arete_dm_fast.lib``
-     - built
-   * - parasitics (SPEF)
-     - ``build/flow/views/arete_dm.spef``
-     - built
+   * - layout, DEF and netlist
+     - ``arete_dm.gds``, ``arete_dm.def``, ``arete_dm.v``
+   * - abstract, 198.072 x 275.670 um
+     - ``arete_dm.lef``
+   * - timing at SS and at FF
+     - ``arete_dm_slow.lib``, ``arete_dm_fast.lib``
+   * - parasitics at SS and at FF, as sign-off extracted them
+     - ``arete_dm_SS.spef``, ``arete_dm_FF.spef``
+   * - constraints of each mode, written out on the layout
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``
 
-Each timing model is written in a session with only its own corner loaded,
-so the fast model keeps its own clock-to-output delays (265 ps from ``clk``
-to ``tx_amp_valid`` at FF, 431 ps at SS). The models are written from the
+The cell is ``arete_dm`` in both revisions. Sign-off extracts one set of
+parasitics and times it at each corner, so the two SPEF files of a
+revision are the same. Each timing model is written in a session with only
+its own corner loaded and timed on sign-off's parasitics, so the fast model
+keeps its own clock-to-output delays (434 ps from ``clk`` to
+``tx_amp_valid`` at SS and 265 ps at FF on A0). The models come from the
 functional constraints without the input driving cells, so that no driving
-cell is counted into the input arcs. They leave out the multicycle path
-from the AXI quiet register to the AXI handshake outputs, so those outputs
-appear one core cycle tighter than they are. The SRAMs have a typical view
-only, so arcs through them are estimates.
+cell is counted into the input arcs.
+
+The views leave out some things that you must allow for:
+
+* The models leave out the multicycle path from the AXI quiet register to
+  the AXI handshake outputs, so those outputs appear one core cycle
+  tighter than they are.
+* The SRAMs have a typical view only, so arcs through them are estimates.
+* The written constraints hold every port budget against a reference
+  register of this layout. Each mode's source constraints under
+  ``constraints/`` (A0) or ``build/eco/constraints`` (B0) are the
+  originals.
+* The shift mode has no timing model; time scan shift from the shift
+  constraints and the netlist.
 
 Placement in the DSP
 --------------------
@@ -84,10 +87,11 @@ The block's tree reaches its registers in at most 380 ps (450 ps for the AXI
 registers behind the divider) with at most 60 ps of skew. The port budgets
 of the specification count from the mean arrival at the registers, so
 balance the DSP's tree to the insertion delay that the timing view gives at
-the ``clk`` pin. On run 12, with sign-off's SS parasitics, the core
-registers see the clock 275.5 to 304.2 ps after the pin (mean 286.0 ps) and
-the SRAM clock pins at most 316.2 ps late; the AXI registers see it 251.8 to
-264.9 ps after the pin, and ``axil_aclk`` leaves at 289.7 ps.
+the ``clk`` pin. On A0 (run 13), with sign-off's SS parasitics, the core
+registers see the clock 269.5 to 298.5 ps after the pin (mean 282.1 ps) and
+the SRAM clock pins at most 306.7 ps late. The AXI registers see it 250.8 to
+263.8 ps after the pin, and ``axil_aclk`` leaves at 286.7 ps. The B0 ECO
+leaves the tree as it is.
 
 ``axil_aclk`` is an output. The block divides ``clk`` by two and forwards
 the result, and the AXI4-Lite master must take its inputs and launch its
@@ -102,6 +106,25 @@ may be released in the same cycle at power-on. In mission mode tie
 ``test_mode`` and ``scan_en`` low. In scan shift, set both high and run
 ``clk`` at up to 100 MHz; the 32 chains run from ``scan_in[i]`` to
 ``scan_out[i]``.
+
+B0
+--
+
+B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the data
+transition limit from 100 ps to 75 ps. The clock transition limit of 60 ps,
+the setup uncertainty of 21 ps and every other limit are A0's. The ECO is a
+script on A0's routed database: it repairs hold at SS and FF and transition
+with buffers, delay cells and resizing only, routes the touched nets again
+and fills. The clock tree, macros, pins, pin order, outline and power grid
+are A0's, and B0's sign-off holds them to A0's final DEF. On run 13 the ECO
+added 27 buffers and resized 13 cells, 40 of A0's 115,462 instances (the
+limit is 3%, 3,463), and moved none. No hold endpoint needed a repair at
+either corner, so all changes mend transition. The B0 netlist is proven
+equal to A0's final netlist and to the RTL.
+
+For the integration, B0 differs from A0 only in these 40 cells and their
+wires. The ports, pins, abstract, clock insertion and power grid are the
+same, so B0's views replace A0's one for one.
 
 Power
 -----

@@ -5,8 +5,9 @@ Arete-DM is the distribution matcher and dematcher of one slice of a 1.6T
 coherent DSP. The DSP carries twelve slices, and each one shapes and
 unshapes the PS-64QAM or PS-16QAM amplitudes of a twelfth of the line in
 both directions at once. The block is a single flat level, ``arete_dm``,
-built in ASAP7 at 1.41 GHz with about 85,000 placed instances and 24 SRAM
-macros. It implements the hierarchical lookup-table matcher of Yoshida et
+built in ASAP7 at 1.41 GHz with 24 SRAM macros. Synthesis gives about
+85,000 cells, and the routed layout holds about 115,500 placed instances
+(see Size). It implements the hierarchical lookup-table matcher of Yoshida et
 al., "FPGA implementation of distribution matching and dematching"
 (sections 1 and 2), with its partial decodability and its amplitude
 histogram. The paper's source generator, error insertion and bit flipping
@@ -75,6 +76,40 @@ a 256x64 SRAM (``fakeram_256x64``). Every lane holds the same tables. The
 SRAMs, clock gates, synchronizers and the test clock mux sit behind the
 wrappers ``dm_fwd_ram``, ``dm_inv_ram``, ``dm_clock_gate``, ``dm_sync`` and
 ``dm_clock_mux``.
+
+Size
+~~~~
+
+The requirement's estimate of about 85,000 placed instances holds for the
+synthesized netlist, 85,051 cells. Layout adds cells for timing, slew and
+load, hold, the ports and the clock tree, and rebuilds some logic. Run 13,
+the A0 layout, holds 115,462 placed instances (taps and fillers not
+counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - synthesized cells kept
+     - 72,379
+   * - logic rebuilt by timing repair, replacing 12,672 synthesized cells
+     - 13,999
+   * - buffers of timing repair, 2,374 of them on ``scan_en``
+     - 20,828
+   * - slew and load buffers
+     - 2,111
+   * - hold buffers
+     - 3,248
+   * - input port buffers
+     - 366
+   * - clock tree, SRAM clock buffers, divider feed and ``axil_aclk`` delay
+     - 2,531
+   * - total
+     - 115,462
+
+The ECO limit of 3% is taken of this count. The breakdown by cause and by
+net class is recorded in the run records (run 13).
 
 The forward SRAM packs four 8-bit entries into each 32-bit word, so the
 eight middle and bottom class tables share 1,024 entries with 10-bit bases.
@@ -387,38 +422,65 @@ Clock tree
 ----------
 
 The clock enters at the southwest corner, where the DSP's clock spine ends.
-A trunk of SLVT buffers, placed by script on M6 and M7 with double width
-and spacing, runs from the pin to the centre of the lane array. An H-tree
-then feeds one tap in each tile and band, so that registers near the pin go
-through the same tree as the far lanes. Under each tap every leaf group
-hangs behind a clock gate at the same depth, and a free group gets a
-matched gate that is always on, because a gate adds 60 to 75 ps at SS. Each
-SRAM clock pin (25 fF) gets its own buffer off the tap, timed to reach the
-SRAM about 15 ps ahead of its launching flops.
+The tree is built by the layout's clock tree builder with the skew bounded
+to 40 ps and the slew to 40 ps, clock wires estimated on M5, and SLVT
+buffers (BUFx8 to BUFx16f) on M4 to M7 with double spacing on the root
+nets. Three parts are placed by script around it:
+
+* The divider register is clocked from a BUFx16f at the pin and one BUFx4
+  beside it, ahead of the tree, so that the AXI domain starts early and its
+  own tree brings the AXI registers back to the core registers' mean.
+* Each of the 24 SRAM clock pins gets its own BUFx8, hung on the leaf net
+  that reaches the SRAM about 15 ps ahead of its address registers (the
+  buffer is taken to add 25 ps). A clock pin of 25 fF on a shared leaf
+  would slow that leaf's edge.
+* The forwarded ``axil_aclk`` pin gets delay buffers until it meets the AXI
+  registers' mean arrival.
+
+The built tree of run 13 has a root BUFx16f at the pin and nine further
+levels of top buffers (56 cells) that spread from the corner over the die.
+Its 429 leaf buffers drive the 814 clock gates, the 3,064 registers that
+have no gate, and the SRAM clock buffers. Each gate sits 6 to 10 buffer
+stages from the pin, and its registers hang on a sub-tree of one to three
+levels (2,014 buffers in all). In all, 88% of the registers are behind one
+gate, and no register is behind two. The planned trunk of the pin to the
+lane array's centre with an H-tree to one tap a tile was not built,
+because the builder's tree meets every clock target of this plan. Its
+figures are from the own clock check on sign-off's parasitics at SS:
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - insertion (ps)
-     - skew share (ps)
-   * - trunk to the centre
-     - 140
-     - 25, with the H-tree
-   * - H-tree to the taps
-     - 110
+   * - figure (run 13, SS)
+     - built
+     - limit
+   * - core insertion, registers and SRAM clock pins
+     - 320.5 ps, 306.7 ps
+     - 380 ps
+   * - AXI insertion, registers and ``axil_aclk``
+     - 284.9 ps, 286.7 ps
+     - 450 ps
+   * - skew, core and AXI registers
+     - 29.0 ps, 13.1 ps
+     - 60 ps
+   * - worst skew within a tile or band
+     - 25.4 ps
      - 
-   * - gate stage and leaves
-     - 100
-     - 20 gates, 15 leaves
-   * - total
-     - 350 (limit 380)
-     - 60 (limit 60)
+   * - SRAM clock pins ahead of their tile's mean
+     - -2.9 to +35.7 ps
+     - 
+   * - AXI registers and ``axil_aclk`` from the core mean
+     - -25.2 ps, -14.6 ps
+     - 30 ps
+   * - divider clock pin
+     - 70.6 ps
+     - 
 
-The divider is clocked from the first trunk buffer at the corner, and its
-own tree is delayed so that the AXI registers and the ``axil_aclk`` pin
-arrive within 30 ps of the core registers' mean, under the 450 ps limit for
-the divided clock.
+The gated sub-trees are balanced only coarsely against each other. On the
+worst setup path of run 13 the launching register, two levels under its
+gate, sees the edge 58 ps later than the capturing register one level
+under another gate of the same lane, and that skew is the largest single
+cost on the paths that limit setup.
 
 Power grid
 ----------
@@ -435,7 +497,7 @@ B0 ECO
 
 The B0 stepping raises the hold uncertainty to 10 ps and lowers the data
 transition limit to 75 ps. A script on the A0 routed database adds,
-resizes or moves at most 3% of the instances (about 2,550) and leaves the
+resizes or moves at most 3% of the instances (3,463 of run 13's 115,462) and leaves the
 clock tree, macros, pins and power grid unchanged. Setup WNS stays at or
 above zero with 21 ps of uncertainty. The 1,392 SRAM input pins and the
 scan links are built from a few patterns, so their hold slacks bunch, and a
