@@ -154,7 +154,7 @@ EQUIV_ENV = LIBERTY="$(SLOW_LIBERTY)" TOP=$(DESIGN) SCAN_OUT=scan_out PYTHON=$(P
 equivalence: final
 	@$(EQUIV_ENV) $(EQCHECK) $(FINAL)/$(DESIGN).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL_FILES)
 
-# The proof must find the output buffer of axil_rdata[0] turned into an inverter
+# The proof must find the output driver of axil_rdata[0] inverted
 DAMAGED := $(BUILD)/equivalence_damaged
 equivalence-bad-input: final
 	@mkdir -p $(DAMAGED)

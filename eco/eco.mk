@@ -58,7 +58,7 @@ equivalence-b0: eco
 		$(realpath build)/eco/equivalence_a0
 	@$(EQUIV_ENV) $(EQCHECK) $(B0_NETLIST) $(A0_SYNTH_DIR)/stages $(realpath build)/eco/equivalence_rtl $(RTL_FILES)
 
-# Both proofs must find the output buffer of axil_rdata[0] turned into an inverter
+# Both proofs must find the output driver of axil_rdata[0] inverted
 B0_DAMAGED := $(ECO_DIR)/equivalence_damaged
 equivalence-b0-bad-input: eco
 	@mkdir -p $(B0_DAMAGED)
