@@ -3,17 +3,35 @@ arete_dm,bench_rx_amplitudes_per_cycle,38.4
 arete_dm,bench_rx_latency_cycles,30
 arete_dm,bench_tx_amplitudes_per_cycle,38.4
 arete_dm,bench_tx_latency_cycles,30
-arete_dm,cell_area_um2,18723
+arete_dm,cell_area_um2,18963.8
 arete_dm,core_area_um2,52574.6
 arete_dm,die_area_um2,54602.5
 arete_dm,excepted_endpoints,18
 arete_dm,exceptions,10
-arete_dm,hold_slack_ns,0.010171
+arete_dm,hold_slack_ns,0.007479
 arete_dm,max_delays_ns,2.709
 arete_dm,multicycles,3
 arete_dm,period_ns,0.709
-arete_dm,power_mw,171.76
-arete_dm,setup_slack_ns,0.008812
+arete_dm,power_mw,172.174
+arete_dm,setup_slack_ns,0.016902
 arete_dm,synth_cells,85027
 arete_dm,timed_endpoints,110136
-arete_dm,wire_length_um,952001
+arete_dm,wire_length_um,983705
+arete_dm-b0,bench_rx_amplitudes_per_cycle,38.4
+arete_dm-b0,bench_rx_latency_cycles,30
+arete_dm-b0,bench_tx_amplitudes_per_cycle,38.4
+arete_dm-b0,bench_tx_latency_cycles,30
+arete_dm-b0,cell_area_um2,18965.8
+arete_dm-b0,core_area_um2,52574.6
+arete_dm-b0,die_area_um2,54602.5
+arete_dm-b0,excepted_endpoints,18
+arete_dm-b0,exceptions,10
+arete_dm-b0,hold_slack_ns,0.002479
+arete_dm-b0,max_delays_ns,2.709
+arete_dm-b0,multicycles,3
+arete_dm-b0,period_ns,0.709
+arete_dm-b0,power_mw,172.175
+arete_dm-b0,setup_slack_ns,0.016904
+arete_dm-b0,synth_cells,85027
+arete_dm-b0,timed_endpoints,110136
+arete_dm-b0,wire_length_um,983718
