@@ -496,7 +496,8 @@ after that.
        and the tables are kept. ``tx_pay_ready``, ``rx_amp_ready``,
        ``tx_amp_valid`` and ``rx_pay_valid`` are low. The AXI slave answers
        a transfer that it had accepted and not yet answered with SLVERR; a
-       write so answered may or may not have taken effect. Until the core
+       write so answered may or may not have taken effect, and a table
+       write takes effect in every lane or in none. Until the core
        reset ends, ``axil_awready``, ``axil_wready`` and ``axil_arready``
        stay low. ``axil_aclk`` keeps running.
    * - ``axil_rst_n`` alone asserted
