@@ -88,7 +88,9 @@ First review
      - On a core reset the slave answers an accepted transfer with SLVERR
        and holds its readys low. Requests carry a tag that each AXI reset
        changes.
-     - bench ``resets``
+     - bench ``resets``; bench ``offsets`` (table reads at AXI offsets 0
+       to 3 after soft resets and flushes, a table read first after each
+       core reset, and a table write cut by ``rst_n`` at 24 offsets)
    * - R7
      - A divider without reset is unknown in a four-state simulation. A
        divider cleared by the core reset stops ``axil_clk`` during a core
