@@ -114,8 +114,8 @@ First review
      - 2,600 um2 added for clock, hold and repair cells, narrow edge bands,
        outline set at RTL freeze.
      - first placement's utilization by region in runs/; the outline at
-       RTL freeze holds the routed run 12 at 60.2% (own utilization
-       check)
+       RTL freeze holds the routed run 13 at 60.6% (own utilization
+       check, limit 62%)
    * - R10
      - One 8-bit entry per forward SRAM word caps all class tables at 256
        entries.
