@@ -260,11 +260,18 @@ check-scan:
 check-xcheck:
 	@$(CHECK_RUN) xcheck $(CHECKS)/xcheck.log tools/xcheck.sh
 
+# The trial reads sign-off's constraints of each mode. The layout constraints take scan_en's input delay off,
+# which OpenROAD refuses under the port-budget helper.
+B0_TRIAL_MODES := func shift
 check-b0:
-	@$(CHECK_RUN) b0_trial_slow $(CHECK_OUT)/b0_trial_slow.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,SS) CHECK_CORNER=slow \
-		CHECK_LIST=$(CHECK_OUT)/b0_hold_slow.txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
-	@$(CHECK_RUN) b0_trial_fast $(CHECK_OUT)/b0_trial_fast.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,FF) CHECK_CORNER=fast \
-		CHECK_LIST=$(CHECK_OUT)/b0_hold_fast.txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
+	@status=0; for mode in $(B0_TRIAL_MODES); do \
+		$(CHECK_RUN) b0_trial_slow_$$mode $(CHECK_OUT)/b0_trial_slow_$$mode.log $(CHECK_ENV) CHECK_SDC=constraints/$$mode.sdc \
+			CHECK_SPEF=$(call check_spef,SS) CHECK_CORNER=slow CHECK_LIST=$(CHECK_OUT)/b0_hold_slow_$$mode.txt \
+			$(OPENROAD) -no_init -exit scripts/b0_trial.tcl || status=1; \
+		$(CHECK_RUN) b0_trial_fast_$$mode $(CHECK_OUT)/b0_trial_fast_$$mode.log $(CHECK_ENV) CHECK_SDC=constraints/$$mode.sdc \
+			CHECK_SPEF=$(call check_spef,FF) CHECK_CORNER=fast CHECK_LIST=$(CHECK_OUT)/b0_hold_fast_$$mode.txt \
+			$(OPENROAD) -no_init -exit scripts/b0_trial.tcl || status=1; \
+	done; exit $$status
 
 # Each check must fail on its bad input
 check-bad-inputs:
