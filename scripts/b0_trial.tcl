@@ -18,7 +18,7 @@ set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "sl
 if {$corner ni {slow fast}} {
     fail "CHECK_CORNER must be slow or fast, not $corner"
 }
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/flow.sdc"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 foreach file [concat $sdc $spef] {
     if {![file exists $file]} {
