@@ -8,7 +8,10 @@ that decided something. Runs 3 to 8 (A to G in their record) used earlier
 versions of the clock tree and routing scripts that ce40dc5 holds. From run
 11 on, the slack and hold figures are sign-off's, on its own extraction,
 and the core is the outline of RTL freeze, 193.752 x 271.350 um in a die of
-198.072 x 275.670 um; before, they are the flow's.
+198.072 x 275.670 um; before, they are the flow's. B0's hold figure is
+with B0's 10 ps hold uncertainty. Record r06 covers the testbench work
+on the mutant bar, which changed no layout, and r09 the release run of
+both revisions.
 
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC    area um2   record
@@ -25,4 +28,6 @@ run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   over
 10    d293c9b              final, GDS      +7.7      0.0        +8.7        0         0      32,232     r04_routed_after_fixes.rst
 11    before 02434d6       sign-off        +11.4     0.0        +5.3        0         0      31,945     r05_outline_and_signoff.rst
 12    8117ce6              sign-off        +8.8      0.0        +10.2       0         0      31,645     r05_outline_and_signoff.rst
+13    71c33d5              release 1.0     +16.9     0.0        +7.5        0         0      31,886     r07_a0_closure.rst, r09
+B0    71c33d5, ECO of 13   release 1.0     +16.9     0.0        +2.5        0         0      31,888     r08_b0_eco.rst, r09
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================

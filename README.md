@@ -9,17 +9,40 @@ with a forward and an inverse engine and two SRAMs, carry 38.4 amplitudes
 per cycle in each direction at 1.41 GHz. The block is one flat level,
 `arete_dm`, in ASAP7.
 
-<img src="doc/images/arete_dm_routed.png" width="240" alt="routed arete_dm">
+<img src="doc/images/arete_dm_floorplan.png" width="280" alt="arete_dm floorplan">
 
-The picture is the routed design of run 12 (`make final`, scaled down with
-ImageMagick): 24 SRAMs in a 3 x 4 grid of lane tiles on a 193.752 x 271.350
-um core, pins on the west, east and south edges.
+The picture is A0 of release 1.0 (run 13, `make final`): the 24 SRAMs
+(outlined) in a 3 x 4 grid of lane tiles on a 193.752 x 271.350 um core,
+placed cells coloured by lane (twelve colours) and by unit (forward top
+table blue, inverse top table purple, TX units orange, RX units green, AXI,
+registers and clocking red), the clock tree yellow, cells added by layout
+grey, and the pins red on the west, east and south edges.
 
-**State: not signed off.** Run 12 is routed at full size and went through
-the whole sign-off in both modes (`func` and `shift`, SS, TT and FF with
-extracted parasitics). Every check passed except the mutant bar, 25 of 30
-caught against 85%, which stands open in `signoff/pending`, so the verdict is
-SIGNOFF OPEN. The own checks all pass on the same layout.
+## Release 1.0
+
+Release 1.0 is commit 71c33d5. One `make signoff` from a clean checkout of
+it built A0 (run 13) from synthesis to the GDS, signed it off, made B0 by
+the ECO on A0's routed database and signed that off, each in both modes
+(`func` and `shift`, SS, TT and FF with extracted parasitics) with the
+release bars (`--release`). The run is recorded in `runs/r09_release_1_0.rst`.
+
+| revision | what it is | verdict |
+|---|---|---|
+| A0 | the layout of the flow, 115,462 placed instances | **SIGNOFF PASS** (release); the own checks pass, the B0 trial after a fix (below) |
+| B0 | A0 with 10 ps hold uncertainty and a 75 ps data transition limit, by a 40-cell ECO | **SIGNOFF PASS** (release); the own checks pass, the B0 trial after a fix (below) |
+
+Both revisions are delivered with their hand-off views (`make views`,
+described in the integration notes).
+
+`make signoff` itself exited with status 1. Both sign-offs passed, and
+every own check passed but one: the B0 trial (`make check-b0`) stopped
+before it judged anything, on A0 and on B0, because it read the layout
+constraints, whose removal of the `scan_en` input delay OpenROAD refuses
+under the port-budget helper. Commit 8291db9 has the trial read sign-off's
+`func` and `shift` constraints instead. Run on the release build after
+that fix, it passed on both revisions: no hold endpoint fails at 10 ps at
+SS or FF, and no data net exceeds 75 ps on B0 (16 on A0 at SS, which the
+ECO mends). `make signoff` has not run again as one command after the fix.
 
 **RTL freeze.** The RTL is frozen with the outline of the implementation
 plan (Floorplan): a core of 193.752 x 271.350 um (1.40:1) in a die of
@@ -28,57 +51,79 @@ needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run 12 (commit 8117ce6 and the flow that it holds) unless
-the last column names another source; runs are described in `runs/`.
-Sign-off figures are from `signoff run` at SS with OCV (hold also at FF).
+Figures come from the release run (commit 71c33d5, `make signoff SIGNOFF_FLAGS=--release` on a clean clone) unless the last column
+names another source; runs are described in `runs/`. Sign-off figures are
+from `signoff run` at SS with OCV (hold also at FF). B0 has A0's RTL, so
+the function figures are the same for both.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| TX throughput | at least 38.4 amplitudes/cycle | 38.40 | sign-off bench, workload run |
-| RX throughput | at least 38.4 amplitudes/cycle | 38.40 | sign-off bench, workload run |
-| TX latency | at most 30 cycles | 30 | sign-off bench, latency run |
-| RX latency | at most 30 cycles | 30 | sign-off bench, latency run |
-| RTL line and branch coverage | at least 90% | passed | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | 83% (25 of 30), control passed | sign-off mutants; open |
-| setup at 709 ps, SS, OCV | WNS at least 0 | +8.8 ps (func), shift +1.96 ns | sign-off slack |
-| hold at SS and FF, 5 ps | WNS at least 0 | +10.2 ps at FF | sign-off slack |
-| router DRC, antenna, LVS | 0 | 0, 0, passed | sign-off routing, lvs; flow's antenna check |
-| insertion delay | 380 ps (450 through the divider) | 327.0 ps core, 285.5 ps AXI | own clock check |
-| clock skew | 60 ps | 28.8 ps core, 13.1 ps AXI | own clock check |
-| clock transition | 60 ps | 56.7 ps | own clock check |
-| SLVT share | at most 35% of cells | 17.6% | own Vt check |
-| hold buffers | under 7% of cell area | 1.67% (3,796 buffers) | own Vt check |
-| utilization | 62% at RTL freeze | 60.2% routed | own utilization check |
-| placed instances | about 85,000 (estimate) | 85,051 synthesized, 116,813 placed | synthesis, B0 trial |
-| B0 hold at 10 ps, data nets over 75 ps | at most 3% of instances changed | 0 endpoints at SS and FF, 1 net | own B0 trial |
-| static IR drop | at most 3% | 2.23% (VSS), 2.19% (VDD) | sign-off ir; SRAM power estimated |
-| power, workload at SS | reported | 171.8 mW | sign-off power; SRAM power estimated |
-| DRC deck | no class beyond a stock block's | passed, 112 of 560 windows | sign-off drc |
-| scan shift | every chain | 32 of 32 chains | own scan shift |
-| four-state power-on | no unknown control output | 0 unknown cycles in 3 orders | own four-state run |
+| target | limit | A0 (run 13) | B0 (ECO of run 13) | source |
+|---|---|---|---|---|
+| TX and RX throughput | at least 38.4 amplitudes/cycle | 38.40, 38.40 | same RTL | sign-off bench, workload run |
+| TX and RX latency | at most 30 cycles | 30, 30 | same RTL | sign-off bench, latency run |
+| line and branch coverage | at least 90% | 97.3%, 94.4% | same RTL | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30), 85% (17 of 20) | 87% (26 of 30), 85% (17 of 20) | sign-off mutants |
+| setup at 709 ps, SS, OCV, 21 ps | WNS at least 0 | +16.9 ps (shift +1.97 ns) | +16.9 ps (shift +1.97 ns) | sign-off slack |
+| hold, all corners | WNS at least 0 at 5 ps (A0), 10 ps (B0) | +7.5 ps at FF | +2.5 ps at FF, at 10 ps | sign-off slack |
+| data transition | 100 ps (A0), 75 ps (B0) | passed | passed at 75 ps | sign-off electrical |
+| router DRC, LVS, DRC deck | 0, match, no class beyond a stock block's | 0, passed, passed (112 of 560 windows) | 0, passed, passed (112 of 560 windows) | sign-off routing, lvs, drc |
+| static IR drop | at most 3% | 2.23% | 2.23% | sign-off ir; SRAM power estimated |
+| power, workload at SS | reported | 172.2 mW | 172.2 mW | sign-off power; SRAM power estimated |
+| die area | at most 54,603 um2 | 54,602.5 um2 | 54,602.5 um2 | sign-off placement |
+| insertion delay | 380 ps (450 through the divider) | 320.5 ps core, 284.9 ps AXI | 320.5 ps core, 284.9 ps AXI | own clock check |
+| clock skew | 60 ps | 29.0 ps core, 13.1 ps AXI | 29.0 ps core, 13.1 ps AXI | own clock check |
+| clock transition | 60 ps | 51.7 ps | 51.7 ps | own clock check |
+| AXI clock offset from the core mean | 30 ps | -25.2 ps registers, -14.6 ps `axil_aclk` | -25.2 ps, -14.6 ps | own clock check |
+| SLVT share | at most 35% of cells | 16.5% | 16.5% | own Vt check |
+| hold buffers | under 7% of cell area | 1.43% (3,248 buffers) | 1.43% | own Vt check |
+| utilization | 62% at RTL freeze | 60.6% | 60.7% | own utilization check |
+| placed instances | about 85,000 (estimate) | 85,051 synthesized, 115,462 placed | 115,489 placed | flow, own count |
+| B0 changes | at most 3% of A0's instances (3,463) | n/a | 40 (27 added, 13 resized); sign-off: 27 added, 13 resized, 1 moved | own count, sign-off frozen |
+| scan shift | every chain | 32 of 32 chains | 32 of 32 chains | own scan shift |
+| four-state power-on | no unknown control output | 0 unknown cycles in 3 orders | 0 unknown cycles in 3 orders | own four-state run |
+| equivalence | proven | final netlist equal to the RTL | equal to A0's final netlist and to the RTL | `make equivalence`, `make equivalence-b0` on netlists with the release run's SHA-256 |
 
-Placed instances count every cell but taps, end caps and fillers; the
-estimate of 85,000 was for synthesized cells, and placement, the tree and
-repair add about 32,000 buffers and inverters.
+Placed instances count every cell but taps, end caps and fillers. The
+estimate of about 85,000 holds for the synthesized netlist; layout adds
+buffers for timing, slew and hold, the port buffers and the clock tree, and
+rebuilds some logic. The implementation plan (Units, Size) and run record
+r07 break the count down.
 
 ## What is closed and open
 
-Closed: the specification and plan (`doc/`), the reference model and test
-cases, the RTL of every unit, the top-level testbench with all eleven runs
-passing in sign-off's bench check, coverage, the formal proofs (counter
-saturation and the AXI quiet register behind the one multicycle path), the
-constraints by mode, the flow from synthesis to GDS with the routed checks,
-the equivalence proof of the final netlist, the hand-off views, every own
-check, and sign-off in both modes apart from the mutant bar. `make ci` runs
-the flow through detailed routing and the equivalence proof.
+Closed at release 1.0: the specification and plan (`doc/`), the reference
+model and test cases, the RTL of every unit, the top-level testbench with
+twelve runs, coverage, the mutant bar (26 of 30 caught; record r06), the
+formal proofs (counter saturation, the AXI quiet register behind the one
+multicycle path, and at most one new top request a cycle at the forward
+arbiter), the constraints by mode, the flow from synthesis to GDS, the B0
+ECO and its sign-off, the equivalence proofs of both netlists, the
+hand-off views of both revisions, and every own check. `signoff/pending`
+is empty. `make ci` runs the flow through detailed routing and the
+equivalence proof; on a clean clone of 0d68482 with an empty HOME, `.ci/run`
+passed in 31 minutes (the later commits change documents and
+`runs/signoff.csv` only).
 
-Open (see `signoff/pending`): the mutant bar (25 of 30; the five survivors
-need conditions that the ports cannot produce), the plan's own clock trunk
-and H-tree (the tree builder stands in and meets the insertion and skew
-limits), and the B0 ECO. `make signoff` has not yet run as one command; its
-three steps (the flow, the whole sign-off with `--record`, the own checks on
-sign-off's parasitics) were run one after another on run 12. On a clean
-checkout with an empty HOME, `.ci/run` passed in 33 minutes.
+Open, and known weaknesses:
+
+- Four mutants survive. Survivor 17 needs a counter at 2**48, survivor 18
+  is shown unreachable by the forward arbiter proof, survivor 24 was not
+  reached by any run or probe, and survivor 26 needs a table read waiting
+  when a clear ends, which the register block never has. The proof at the
+  inverse arbiter stays undecided (`tests/formal/run_rx_requests.sh`, not
+  part of `make formal`), and the forward proof assumes that the table
+  loader stays off the arbiters while lanes work.
+- The planned clock trunk and H-tree were not built. The tree builder's
+  tree meets every clock target, as the plan's Clock tree section records,
+  but its gated sub-trees are balanced only coarsely (58 ps on the worst
+  setup path), and no step that balances them was tried.
+- The repair on extracted wires after detailed routing has no plain
+  OpenROAD version in `flow/`, so a flow without the layout tool of
+  `tools/` leaves it out.
+- The SRAMs have typical views and no layout, so their timing, power and IR
+  drop are estimates and they are black boxes in LVS and DRC. The DRC deck
+  ran on 112 of the die's 560 windows.
+- The ECO stage's own extraction reads 16 pins over 75 ps after its
+  routing, where sign-off reads none; the B0 figures are sign-off's.
 
 ## Using the repository
 
@@ -91,12 +136,14 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, formal proofs, unit tests, sign-off's function checks, the flow through detailed routing with its checks, the early sign-off check and the equivalence proof |
-| `make signoff` | the flow to the GDS as far as it changed, the whole sign-off, then the own checks on sign-off's parasitics |
-| `make final` | the flow through routing to the final DEF, netlist, GDS and picture |
-| `make views` | the abstract, the parasitics and a timing model for SS and for FF |
-| `make equivalence` | the equivalence proof of the final netlist against the RTL |
-| `make checks` | the own checks of clock tree, Vt share, hold buffers, utilization, scan shift, four-state power-on and the B0 trial |
-| `make formal` | the counter saturation and AXI quiet register proofs |
+| `make signoff` | A0's flow to the GDS as far as it changed, A0's whole sign-off and own checks, then the B0 ECO with B0's whole sign-off and own checks (`SIGNOFF_FLAGS` gives the sign-off options, `--record` by default) |
+| `make final` | the flow through routing to the final DEF, netlist, GDS and pictures |
+| `make eco` | the B0 ECO on A0's routed database and A0's sign-off parasitics |
+| `make views` | the hand-off folders of A0 and B0 under `build/handoff` |
+| `make equivalence`, `make equivalence-b0` | the equivalence proofs of A0's final netlist against the RTL, and of B0's against A0's and the RTL |
+| `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, scan shift, four-state power-on and B0 timing, and for B0 the change count |
+| `make paths` | the 20 worst setup endpoints of the final layout at SS |
+| `make formal` | the counter saturation, AXI quiet register and top arbiter proofs |
 | `make bench` | every run of the top-level testbench |
 | `make place` | synthesis and the flow through placement, each stage redone only when its inputs change |
 | `make early` | sign-off's early check on the placed design |
@@ -107,8 +154,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## Documents
 
 - `doc/interface.rst`: ports, registers, word format and behaviour.
-- `doc/plan.rst`: the implementation plan with floorplan, outline, clocking and budgets.
-- `doc/integration.rst`: the hand-off views and how to place the block.
+- `doc/plan.rst`: the implementation plan with floorplan, outline, clocking, size and budgets.
+- `doc/integration.rst`: the hand-off views of both revisions and how to place the block.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/model.rst`: the reference model and its table sets.
 - `runs/runs.rst`: the table of runs and their records.
