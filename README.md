@@ -100,8 +100,9 @@ ECO and its sign-off, the equivalence proofs of both netlists, the
 hand-off views of both revisions, and every own check. `signoff/pending`
 is empty. `make ci` runs the flow through detailed routing and the
 equivalence proof; on a clean clone of 0d68482 with an empty HOME, `.ci/run`
-passed in 31 minutes (the later commits change documents and
-`runs/signoff.csv` only).
+passed in 31 minutes. The later commits change documents,
+`runs/signoff.csv` and the B0 trial (`make check-b0`, its script and its
+damaged case), none of which `make ci` runs.
 
 Open, and known weaknesses:
 
