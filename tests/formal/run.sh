@@ -2,9 +2,9 @@
 # Formal proofs
 # Proves for the RX counters and the TX histogram that no 48-bit counter goes
 # down or jumps by more than one word's count, that the AXI quiet register
-# changes only at rising AXI edges, and that the forward top arbiter sees at
-# most one new request and one waiting request per cycle, then shows that
-# each proof fails on a faulty copy.
+# changes only at rising AXI edges, and that each top arbiter sees at most one
+# new request and one waiting request per cycle, then shows that each proof
+# fails on a faulty copy.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,7 +21,8 @@ prove() {
   shift 2
   mkdir -p "$build/$job"
   {
-    printf '[options]\nmode prove\ndepth 8\nmulticlock %s\n\n[engines]\nsmtbmc yices\n\n[script]\n' "$multiclock"
+    printf '[options]\nmode %s\ndepth %s\nmulticlock %s\n\n[engines]\nsmtbmc yices\n\n[script]\n' \
+      "$mode" "$depth" "$multiclock"
     printf 'read_slang'
     for source in "$@"; do
       printf ' %s' "$(basename "$source")"
@@ -68,6 +69,8 @@ fault() {
   fi
 }
 
+mode=prove
+depth=8
 multiclock=on
 gate_files="$root/rtl/dm_clock_gate.sv $root/tb/models/ICGx2_ASAP7_75t_L.sv"
 for pair in "counter_saturation dm_rx_counters.sv" "histogram_saturation dm_tx_histogram.sv"; do
@@ -115,6 +118,36 @@ mkdir -p "$build/tx_top_requests_repick"
 fault dm_top_arbiter.sv tx_top_requests_repick 's/assign eligible = req & ~grant_q & ~rsp_valid_q;/assign eligible = req \& ~grant_q;/'
 expect tx_top_requests_repick "$(prove tx_top_requests_repick tx_top_requests $request_files $tx_files \
   "$build/tx_top_requests_repick/dm_top_arbiter.sv" "$check_file")" fail
+
+# One new top request per cycle and no waiting request at the inverse arbiter
+# The gearbox is left out, so its readies are free. Faulty copies are checked
+# by a bounded run from reset, because the first top request comes only after
+# a word's 20 reads.
+rx_files="$root/rtl/dm_rx_dispatch.sv $root/rtl/dm_inv_ram.sv $root/rtl/dm_inv_engine.sv $root/rtl/dm_rx_collector.sv"
+echo "formal: proving rx_top_requests"
+depth=2
+expect rx_top_requests "$(prove rx_top_requests rx_top_requests $request_files $rx_files \
+  "$root/rtl/dm_top_arbiter.sv" "$check_file")" pass
+
+echo "formal: covering rx_top_requests"
+mode=cover
+depth=34
+expect rx_top_requests_cover "$(prove rx_top_requests_cover rx_top_requests $request_files $rx_files \
+  "$root/rtl/dm_top_arbiter.sv" "$check_file")" pass
+
+mode=bmc
+depth=8
+mkdir -p "$build/rx_top_requests_two_lanes"
+fault dm_rx_dispatch.sv rx_top_requests_two_lanes 's/lane_valid <= take ? pointer : .0;/lane_valid <= take ? (pointer | pointer_next) : '"'"'0;/'
+expect rx_top_requests_two_lanes "$(prove rx_top_requests_two_lanes rx_top_requests $request_files \
+  "$build/rx_top_requests_two_lanes/dm_rx_dispatch.sv" "$root/rtl/dm_inv_ram.sv" "$root/rtl/dm_inv_engine.sv" \
+  "$root/rtl/dm_rx_collector.sv" "$root/rtl/dm_top_arbiter.sv" "$check_file")" fail
+
+mkdir -p "$build/rx_top_requests_two_slots"
+fault dm_rx_collector.sv rx_top_requests_two_slots 's/? pointer_next : .0;/? (pointer_next | {pointer_next[LANES-2:0], pointer_next[LANES-1]}) : '"'"'0;/'
+expect rx_top_requests_two_slots "$(prove rx_top_requests_two_slots rx_top_requests $request_files \
+  "$root/rtl/dm_rx_dispatch.sv" "$root/rtl/dm_inv_ram.sv" "$root/rtl/dm_inv_engine.sv" \
+  "$build/rx_top_requests_two_slots/dm_rx_collector.sv" "$root/rtl/dm_top_arbiter.sv" "$check_file")" fail
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
