@@ -31,7 +31,7 @@ prove() {
       printf '\nread_verilog -sv -formal %s.sv\n' "$harness"
     else
       # A harness that looks into the design by hierarchical names goes through the same reader
-      printf ' %s.sv --top %s\n' "$harness" "$harness"
+      printf ' %s.sv --top %s%s\n' "$harness" "$harness" "$defines"
     fi
     printf 'prep -top %s\n\n[files]\n' "$harness"
     echo "$root/tests/formal/$harness.sv"
@@ -71,6 +71,7 @@ fault() {
 
 mode=prove
 depth=8
+defines=
 multiclock=on
 gate_files="$root/rtl/dm_clock_gate.sv $root/tb/models/ICGx2_ASAP7_75t_L.sv"
 for pair in "counter_saturation dm_rx_counters.sv" "histogram_saturation dm_tx_histogram.sv"; do
@@ -148,6 +149,15 @@ fault dm_rx_collector.sv rx_top_requests_two_slots 's/? pointer_next : .0;/? (po
 expect rx_top_requests_two_slots "$(prove rx_top_requests_two_slots rx_top_requests $request_files \
   "$root/rtl/dm_rx_dispatch.sv" "$root/rtl/dm_inv_ram.sv" "$root/rtl/dm_inv_engine.sv" \
   "$build/rx_top_requests_two_slots/dm_rx_collector.sv" "$root/rtl/dm_top_arbiter.sv" "$check_file")" fail
+
+# Check the request check alone on an arbiter that picks a lane twice
+# The first requests come about 25 cycles after reset.
+depth=32
+defines=" -D REQUESTS_ONLY"
+mkdir -p "$build/rx_top_requests_repick"
+fault dm_top_arbiter.sv rx_top_requests_repick 's/assign eligible = req & ~grant_q & ~rsp_valid_q;/assign eligible = req \& ~grant_q;/'
+expect rx_top_requests_repick "$(prove rx_top_requests_repick rx_top_requests $request_files $rx_files \
+  "$build/rx_top_requests_repick/dm_top_arbiter.sv" "$check_file")" fail
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

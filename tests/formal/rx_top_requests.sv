@@ -168,6 +168,9 @@ module rx_top_requests #(
     end
   end
 
+  // Leave the invariants out for long bounded runs from reset, which they slow down
+`ifndef REQUESTS_ONLY
+
   // Lane state seen by the invariants
   localparam logic [2:0] BODY_EMPTY = 3'd0;
   localparam logic [2:0] BODY_PLACE1 = 3'd1;
@@ -424,5 +427,7 @@ module rx_top_requests #(
       end
     end
   end
+
+`endif
 
 endmodule
