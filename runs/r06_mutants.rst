@@ -167,3 +167,136 @@ Not checked: the RX request proof (undecided), the register lock that keeps
 the loader off the arbiters (assumed in the TX proof), and survivor 17,
 which needs a counter at 2**48 and is covered by the saturation proofs in
 ``tests/formal/run.sh`` instead.
+
+Attempt 5: inverse arbiter proof
+--------------------------------
+
+The RX request harness (``tests/formal/rx_top_requests.sv``) now carries
+invariants of its own, each stated as an assertion and proved with the rest.
+With them k-induction closes at depth 2. The proof covers the RX dispatch,
+the twelve inverse engines, the collector and the inverse arbiter from
+reset, with the amplitude stream, ``run``, ``flush``, ``rst``, the formats,
+the table data and both gearbox readies left free. It proves at most one new
+top request and at most one waiting request per cycle, the engines' own four
+assertions, and that no lane's packer enters ``BODY_NO_TOP``. The loader is
+held off the arbiter and off the lanes' SRAM ports, and scan enable is held
+at 0. These are the only assumptions besides the start from reset. As in
+attempt 3, the register lock that keeps the loader away while lanes are busy
+is not part of the proof.
+
+Before this, induction failed at the engine's assertion on an open response
+(``dm_inv_engine.sv:808``) from a state in which the dispatch pointer was 0
+and the read slots and pipeline stages of the lanes did not match. The
+harness adds a few registers of its own: a pointer to the lane that starts a
+word next, each lane's cycles since its last start and since its last final
+middle entry, and last cycle's deliveries and collector transfers. The
+invariants relate these to the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - invariant
+   * - read pipeline
+     - A reading lane's slot matches its table and entry, and its live and
+       data stages hold the slots just before it. The cycles since the
+       lane's last start equal its slot while it reads.
+   * - start order
+     - Only the lane at the start pointer can start a word. Lanes that
+       started more recently have fewer cycles since their start, so no two
+       lanes read the same slot, and their live and data stages differ too.
+   * - words in turn
+     - The words a lane holds that have not started, and those that have
+       started but not left for the collector, differ between lanes only as
+       the dispatch, start and collector pointers place them.
+   * - input buffer
+     - Buffer pointers, the lane's ready and the dispatch's registered ready
+       agree, so the lane at the dispatch pointer has room.
+   * - held word
+     - A lane that holds a word while not reading is blocked by its packer,
+       or got the word or had its packer emptied in the last cycle.
+   * - top entry
+     - Request, grant, response and hold register follow the cycles since
+       the lane's last final middle entry (1 for the grant, 2 for the
+       response, 3 or more for the hold). ``BODY_PLACE1`` to ``BODY_PLACE3``
+       come at least 1 to 3 cycles after it, and a word waiting for the
+       packer means that no other word is being read.
+
+Three covers show that the invariants constrain cases that the design
+reaches: a lane starting a word at the last slot of the one before (step
+26), two top requests open at once (step 29), and a lane starting as the
+collector empties its packer (step 33). The faulty copies below fail from
+reset. For the repicking arbiter the invariants are left out
+(``REQUESTS_ONLY``), because with them a bounded run did not get past step
+22 in 27 minutes, while the first top requests come after about 25 cycles.
+
+::
+
+   formal: rx_top_requests: pass as expected
+   formal: rx_top_requests_cover: pass as expected
+   formal: rx_top_requests_two_lanes: fail as expected
+   formal: rx_top_requests_two_slots: fail as expected
+   formal: rx_top_requests_repick: fail as expected
+   16 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - job in ``tests/formal/run.sh``
+     - input
+     - result
+     - time
+   * - ``rx_top_requests``
+     - design, k-induction at depth 2
+     - pass
+     - 100 to 134 s
+   * - ``rx_top_requests_cover``
+     - design, covers to depth 34
+     - all three reached
+     - 16 s
+   * - ``rx_top_requests_two_lanes``
+     - dispatch sends one word to two lanes
+     - fails at step 5 (bus to one lane, words in turn)
+     - 11 s
+   * - ``rx_top_requests_two_slots``
+     - collector offers two lanes a slot
+     - fails at step 2 (collector slot at its pointer)
+     - 7 s
+   * - ``rx_top_requests_repick``
+     - arbiter picks a lane again in its response cycle
+     - fails at step 31 (more than one request waits)
+     - 97 s
+
+The proof replaces ``tests/formal/run_rx_requests.sh`` and runs from ``make
+formal``. The whole of ``tests/formal/run.sh`` took 4 minutes 42 seconds.
+
+Survivor 24 is shown unreachable. Its mutant differs from the design only
+while a lane's packer is in ``BODY_NO_TOP``, and that state is proved never
+to be entered, in any lane, with the loader off the arbiter. It stays in the
+mutant count, because neither the design nor the draw is changed for it.
+By the arbiter's code, the state is entered when the loader reads the top
+table in the cycle that a lane's request arrives, because the arbiter serves
+the loader first (this was read, not run). The register lock is what keeps
+that from happening, and it is not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - RX request proof
+     - undecided (induction fails at depth 4 in 3 s)
+     - proved at depth 2
+   * - ``BODY_NO_TOP``
+     - not entered in any run or probe, not proved
+     - proved unreachable
+   * - items in ``tests/formal/run.sh``
+     - 11
+     - 16
+
+Not checked: the register lock, as before. A lane with a word waiting for its
+packer and a lane with two words waiting to start were not reached by a
+cover run that stopped at step 44 after 30 minutes, so the invariants on
+those cases rest on the proof alone. The inverse arbiter's fallback pick is
+not checked, since survivor 18 lies in the forward arbiter.
