@@ -39,7 +39,7 @@ prove() {
       echo "$source"
     done
   } > "$build/$job/job.sby"
-  (cd "$build/$job" && timeout 600 sby -f job.sby > sby.log 2>&1) || true
+  (cd "$build/$job" && timeout "$limit" sby -f job.sby > sby.log 2>&1) || true
   if grep -q "DONE (PASS" "$build/$job/sby.log"; then
     echo pass
   elif grep -q "DONE (FAIL" "$build/$job/sby.log"; then
@@ -72,6 +72,7 @@ fault() {
 mode=prove
 depth=8
 defines=
+limit=600
 multiclock=on
 gate_files="$root/rtl/dm_clock_gate.sv $root/tb/models/ICGx2_ASAP7_75t_L.sv"
 for pair in "counter_saturation dm_rx_counters.sv" "histogram_saturation dm_tx_histogram.sv"; do
@@ -158,6 +159,19 @@ mkdir -p "$build/rx_top_requests_repick"
 fault dm_top_arbiter.sv rx_top_requests_repick 's/assign eligible = req & ~grant_q & ~rsp_valid_q;/assign eligible = req \& ~grant_q;/'
 expect rx_top_requests_repick "$(prove rx_top_requests_repick rx_top_requests $request_files $rx_files \
   "$build/rx_top_requests_repick/dm_top_arbiter.sv" "$check_file")" fail
+
+# Reach the deep cases without the invariants on request, because it takes minutes
+if [ "${FORMAL_DEEP:-0}" = 1 ]; then
+  echo "formal: covering rx_top_requests to depth 52"
+  mode=cover
+  depth=52
+  defines=" -D REQUESTS_ONLY"
+  limit=1800
+  expect rx_top_requests_deep_cover "$(prove rx_top_requests_deep_cover rx_top_requests $request_files $rx_files \
+    "$root/rtl/dm_top_arbiter.sv" "$check_file")" pass
+else
+  echo "formal: rx_top_requests_deep_cover: not run, set FORMAL_DEEP=1 (about 8 minutes)"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -169,7 +169,26 @@ module rx_top_requests #(
   end
 
   // Leave the invariants out for long bounded runs from reset, which they slow down
-`ifndef REQUESTS_ONLY
+`ifdef REQUESTS_ONLY
+
+  // Reach a word that waits for its packer and two words that wait to start
+  // reading in one lane, about 50 cycles after reset
+  logic [LANES-1:0] pending;
+  logic [LANES-1:0] queued;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_view
+    assign pending[l] = g_lane[l].u_inv.place_pending;
+    assign queued[l] = &g_lane[l].u_inv.buffer_valid && !g_lane[l].u_inv.read_active;
+  end
+
+  always @* begin
+    if (started && !(rst | flush)) begin
+      cover (pending != '0);
+      cover (queued != '0);
+    end
+  end
+
+`else
 
   // Lane state seen by the invariants
   localparam logic [2:0] BODY_EMPTY = 3'd0;
