@@ -173,7 +173,7 @@ Attempt 5: inverse arbiter proof
 
 The RX request harness (``tests/formal/rx_top_requests.sv``) now carries
 invariants of its own, each stated as an assertion and proved with the rest.
-With them k-induction closes at depth 2. The proof covers the RX dispatch,
+With them k-induction closes at depth 2. The proof takes in the RX dispatch,
 the twelve inverse engines, the collector and the inverse arbiter from
 reset, with the amplitude stream, ``run``, ``flush``, ``rst``, the formats,
 the table data and both gearbox readies left free. It proves at most one new
@@ -222,13 +222,18 @@ invariants relate these to the design:
        come at least 1 to 3 cycles after it, and a word waiting for the
        packer means that no other word is being read.
 
-Three covers show that the invariants constrain cases that the design
-reaches: a lane starting a word at the last slot of the one before (step
-26), two top requests open at once (step 29), and a lane starting as the
-collector empties its packer (step 33). The faulty copies below fail from
-reset. For the repicking arbiter the invariants are left out
-(``REQUESTS_ONLY``), because with them a bounded run did not get past step
-22 in 27 minutes, while the first top requests come after about 25 cycles.
+Covers show that the invariants constrain cases that the design reaches: a
+lane starting a word at the last slot of the one before (step 26), two top
+requests open at once (step 29), and a lane starting as the collector empties
+its packer (step 33). The deeper cases need about 50 cycles, and a cover run
+with the invariants in place stopped at step 44 after 30 minutes. Without
+them (``REQUESTS_ONLY``) it reaches two words waiting to start in one lane at
+step 49 and a word waiting for its packer at step 50. That run takes 8.5
+minutes, so you start it with ``FORMAL_DEEP=1``, and by default the script
+names it as not run. The invariants slow bounded runs in the same way, so
+the repicking arbiter below is also checked without them. With them, a
+bounded run did not get past step 22 in 27 minutes, while the first top
+requests come after about 25 cycles.
 
 ::
 
@@ -237,7 +242,8 @@ reset. For the repicking arbiter the invariants are left out
    formal: rx_top_requests_two_lanes: fail as expected
    formal: rx_top_requests_two_slots: fail as expected
    formal: rx_top_requests_repick: fail as expected
-   16 passed, 0 failed
+   formal: rx_top_requests_deep_cover: pass as expected
+   17 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +255,19 @@ reset. For the repicking arbiter the invariants are left out
    * - ``rx_top_requests``
      - design, k-induction at depth 2
      - pass
-     - 100 to 134 s
+     - 100 to 135 s
    * - ``rx_top_requests_cover``
      - design, covers to depth 34
      - all three reached
      - 16 s
+   * - ``rx_top_requests_deep_cover``
+     - design without invariants, covers to depth 52
+     - both reached
+     - 510 s
    * - ``rx_top_requests_two_lanes``
      - dispatch sends one word to two lanes
      - fails at step 5 (bus to one lane, words in turn)
-     - 11 s
+     - 11 to 15 s
    * - ``rx_top_requests_two_slots``
      - collector offers two lanes a slot
      - fails at step 2 (collector slot at its pointer)
@@ -265,10 +275,11 @@ reset. For the repicking arbiter the invariants are left out
    * - ``rx_top_requests_repick``
      - arbiter picks a lane again in its response cycle
      - fails at step 31 (more than one request waits)
-     - 97 s
+     - 96 s
 
 The proof replaces ``tests/formal/run_rx_requests.sh`` and runs from ``make
-formal``. The whole of ``tests/formal/run.sh`` took 4 minutes 42 seconds.
+formal``. The whole of ``tests/formal/run.sh`` took 4 minutes 42 seconds,
+and 13 minutes 20 seconds with ``FORMAL_DEEP=1``.
 
 Survivor 24 is shown unreachable. Its mutant differs from the design only
 while a lane's packer is in ``BODY_NO_TOP``, and that state is proved never
@@ -293,10 +304,10 @@ that from happening, and it is not proved.
      - proved unreachable
    * - items in ``tests/formal/run.sh``
      - 11
-     - 16
+     - 16 (17 with ``FORMAL_DEEP=1``)
 
-Not checked: the register lock, as before. A lane with a word waiting for its
-packer and a lane with two words waiting to start were not reached by a
-cover run that stopped at step 44 after 30 minutes, so the invariants on
-those cases rest on the proof alone. The inverse arbiter's fallback pick is
-not checked, since survivor 18 lies in the forward arbiter.
+Not checked: the register lock, as before. The request check is not seen to
+fail from reset with the invariants in place on a fault that needs a top
+request, because such runs are too slow. The deep covers run only on
+request, and the inverse arbiter's fallback pick is not checked, since
+survivor 18 lies in the forward arbiter.
