@@ -95,7 +95,7 @@ model and test cases, the RTL of every unit, the top-level testbench with
 twelve runs, coverage, the mutant bar (26 of 30 caught; record r06), the
 formal proofs (counter saturation, the AXI quiet register behind the one
 multicycle path, and at most one new top request a cycle at the forward
-arbiter), the constraints by mode, the flow from synthesis to GDS, the B0
+and the inverse arbiter), the constraints by mode, the flow from synthesis to GDS, the B0
 ECO and its sign-off, the equivalence proofs of both netlists, the
 hand-off views of both revisions, and every own check. `signoff/pending`
 is empty. `make ci` runs the flow through detailed routing and the
@@ -107,12 +107,12 @@ damaged case), none of which `make ci` runs.
 Open, and known weaknesses:
 
 - Four mutants survive. Survivor 17 needs a counter at 2**48, survivor 18
-  is shown unreachable by the forward arbiter proof, survivor 24 was not
-  reached by any run or probe, and survivor 26 needs a table read waiting
-  when a clear ends, which the register block never has. The proof at the
-  inverse arbiter stays undecided (`tests/formal/run_rx_requests.sh`, not
-  part of `make formal`), and the forward proof assumes that the table
-  loader stays off the arbiters while lanes work.
+  is shown unreachable by the forward arbiter proof, survivor 24 is shown
+  unreachable by the inverse arbiter proof (no lane's packer enters its
+  late-response state), and survivor 26 needs a table read waiting when a
+  clear ends, which the register block never has. Both arbiter proofs
+  assume that the table loader stays off the arbiters while lanes work;
+  the register lock that does this is not proved.
 - The planned clock trunk and H-tree were not built. The tree builder's
   tree meets every clock target, as the plan's Clock tree section records,
   but its gated sub-trees are balanced only coarsely (58 ps on the worst
