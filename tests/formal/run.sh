@@ -2,8 +2,9 @@
 # Formal proofs
 # Proves for the RX counters and the TX histogram that no 48-bit counter goes
 # down or jumps by more than one word's count, that the AXI quiet register
-# changes only at rising AXI edges, and that each top arbiter sees at most one
-# new request and one waiting request per cycle, then shows that each proof
+# changes only at rising AXI edges, that each top arbiter sees at most one
+# new request and one waiting request per cycle, and that the table loader
+# drives no port while the datapath holds work, then shows that each proof
 # fails on a faulty copy.
 set -eu
 
@@ -33,7 +34,7 @@ prove() {
       # A harness that looks into the design by hierarchical names goes through the same reader
       printf ' %s.sv --top %s%s\n' "$harness" "$harness" "$defines"
     fi
-    printf 'prep -top %s\n\n[files]\n' "$harness"
+    printf 'prep -top %s\n%s\n[files]\n' "$harness" "$passes"
     echo "$root/tests/formal/$harness.sv"
     for source in "$@"; do
       echo "$source"
@@ -72,6 +73,7 @@ fault() {
 mode=prove
 depth=8
 defines=
+passes=
 limit=600
 multiclock=on
 gate_files="$root/rtl/dm_clock_gate.sv $root/tb/models/ICGx2_ASAP7_75t_L.sv"
@@ -159,6 +161,82 @@ mkdir -p "$build/rx_top_requests_repick"
 fault dm_top_arbiter.sv rx_top_requests_repick 's/assign eligible = req & ~grant_q & ~rsp_valid_q;/assign eligible = req \& ~grant_q;/'
 expect rx_top_requests_repick "$(prove rx_top_requests_repick rx_top_requests $request_files $rx_files \
   "$build/rx_top_requests_repick/dm_top_arbiter.sv" "$check_file")" fail
+
+# The register lock keeps the loader off the arbiters and the lanes
+# Three proofs share one notion of work in flight: the registers and loader
+# with the datapath reduced to its work and busy rules, one lane with its
+# inputs free but the dispatches' hand-over rules, and the gearbox with both
+# dispatches. Clock gates are turned into flop enables, so every gated flop
+# keeps its value as in the design.
+mode=prove
+depth=12
+defines=
+limit=600
+passes="flatten
+formalff -declockgate"
+lock_control_files="$root/rtl/dm_clock_reset.sv $root/rtl/dm_sync.sv $root/rtl/dm_clock_mux.sv \
+  $root/tb/models/AO22x2_ASAP7_75t_L.sv $root/tb/models/INVx1_ASAP7_75t_L.sv \
+  $root/rtl/dm_table_loader.sv $gate_files"
+echo "formal: proving lock_control"
+expect lock_control "$(prove lock_control lock_control "$root/rtl/dm_regs.sv" $lock_control_files)" pass
+
+echo "formal: covering lock_control"
+mode=cover
+depth=16
+expect lock_control_cover "$(prove lock_control_cover lock_control "$root/rtl/dm_regs.sv" $lock_control_files)" pass
+
+# Faulty copies fail from reset, with a table access about 17 cycles in
+mode=bmc
+depth=20
+mkdir -p "$build/lock_control_run_only"
+fault dm_regs.sv lock_control_run_only 's/assign locked = run || !idle;/assign locked = run;/'
+expect lock_control_run_only "$(prove lock_control_run_only lock_control \
+  "$build/lock_control_run_only/dm_regs.sv" $lock_control_files)" fail
+
+mkdir -p "$build/lock_control_no_busy"
+fault dm_regs.sv lock_control_no_busy 's/idle <= !run && stop_count == SETTLE_CYCLES\[2:0\] && !any_busy;/idle <= !run \&\& stop_count == SETTLE_CYCLES[2:0];/'
+expect lock_control_no_busy "$(prove lock_control_no_busy lock_control \
+  "$build/lock_control_no_busy/dm_regs.sv" $lock_control_files)" fail
+
+# The engines' own assertions are left out of the lane proof, because its
+# loader and top responses are free
+mode=prove
+depth=6
+passes="flatten
+formalff -declockgate
+chformal -remove -assert a:src=*dm_inv_engine.sv*"
+lane_files="$root/rtl/dm_pkg.sv $root/rtl/dm_fwd_ram.sv $root/rtl/dm_inv_ram.sv $root/tests/formal/cut_rams.sv \
+  $root/rtl/dm_inv_engine.sv $gate_files"
+echo "formal: proving lock_lane"
+expect lock_lane "$(prove lock_lane lock_lane "$root/rtl/dm_lane.sv" "$root/rtl/dm_fwd_engine.sv" $lane_files)" pass
+
+echo "formal: covering lock_lane"
+mode=cover
+depth=34
+expect lock_lane_cover "$(prove lock_lane_cover lock_lane "$root/rtl/dm_lane.sv" "$root/rtl/dm_fwd_engine.sv" $lane_files)" pass
+
+mode=bmc
+depth=32
+mkdir -p "$build/lock_lane_output"
+fault dm_fwd_engine.sv lock_lane_output 's/assign tx_busy = next_valid || active || tag1_valid || tag2_valid || out_valid;/assign tx_busy = next_valid || active || tag1_valid || tag2_valid;/'
+expect lock_lane_output "$(prove lock_lane_output lock_lane "$root/rtl/dm_lane.sv" \
+  "$build/lock_lane_output/dm_fwd_engine.sv" $lane_files)" fail
+
+mode=prove
+depth=6
+passes="flatten
+formalff -declockgate"
+path_files="$root/rtl/dm_tx_gearbox.sv $root/rtl/dm_tx_dispatch.sv $gate_files"
+echo "formal: proving lock_path"
+expect lock_path "$(prove lock_path lock_path "$root/rtl/dm_rx_dispatch.sv" $path_files)" pass
+
+mode=bmc
+depth=12
+mkdir -p "$build/lock_path_handover"
+fault dm_rx_dispatch.sv lock_path_handover 's/assign busy = (|lane_valid) | (|sent_recently);/assign busy = |lane_valid;/'
+expect lock_path_handover "$(prove lock_path_handover lock_path \
+  "$build/lock_path_handover/dm_rx_dispatch.sv" $path_files)" fail
+passes=
 
 # Reach the deep cases without the invariants on request, because it takes minutes
 if [ "${FORMAL_DEEP:-0}" = 1 ]; then
