@@ -196,8 +196,8 @@ module lock_lane (
         assert (!work_fwd && !work_inv);
       end
 
-      // Check that busy shows the work one cycle (TX) or, for work held two
-      // cycles, also one cycle (RX) later
+      // Check that busy shows the work a cycle later, in the inverse engine
+      // once the work is two cycles old, because its busy is registered twice
       if (work_fwd_q[0] && !rst_q) begin
         assert (tx_busy);
       end
