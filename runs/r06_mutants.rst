@@ -311,3 +311,190 @@ fail from reset with the invariants in place on a fault that needs a top
 request, because such runs are too slow. The deep covers run only on
 request, and the inverse arbiter's fallback pick is not checked, since
 survivor 18 lies in the forward arbiter.
+
+Attempt 6: register lock
+------------------------
+
+Both arbiter proofs hold the table loader off the arbiters and the lanes'
+SRAM ports. The register block does this with its lock (``locked = run ||
+!idle``), which refuses a table access with SLVERR. Three new proofs in
+``tests/formal/run.sh`` now show that the lock does its job from reset:
+whenever the loader drives any of its eight enables (write or read, forward
+or inverse, lane SRAM or top table), and in the next cycle, when the lanes
+hold their registered copies, the datapath holds no work. Work is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work in flight
+   * - TX gearbox
+     - ``word_valid`` or ``have_word``
+   * - TX and RX dispatch
+     - a word on the lane bus (``lane_valid``)
+   * - forward engine
+     - ``next_valid``, ``req_q``, ``next_top_valid``, ``active``,
+       ``tag1_valid``, ``tag2_valid`` or ``out_valid``
+   * - inverse engine
+     - a full input buffer, ``read_active``, ``live_valid``, ``data_valid``,
+       ``place_pending``, a packer state other than ``BODY_EMPTY``,
+       ``top_inv_req`` or ``top_hold_valid``
+
+A lane's top requests (``tx_in_valid || req_q`` and ``top_inv_req``) are
+part of its work, so no lane requests a top table while the loader uses it,
+and no engine starts a read that would meet the loader at the SRAM. A load
+cut by a core reset is not followed into the next cycle, because the reset
+clears the lanes' copies.
+
+The cut
+~~~~~~~
+
+Rather than take in the whole block with its 24 engines, the proof is split
+at the busy inputs of the register block. All three proofs
+turn clock gates into flop enables (``formalff -declockgate``), so that the
+register block's request and table flops, which sit behind gates, keep
+their values as in the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - modules
+     - free
+     - assumed
+   * - ``lock_control``
+     - clock and reset, registers, table loader
+     - the register request port, both reset pins after the first four
+       cycles, the busy, residue and counter inputs, the loader's read data
+     - scan off, and the datapath's work follows the three rules below
+   * - ``lock_lane``
+     - one ``dm_lane`` with both engines, SRAMs cut out
+     - every input: formats, streams, top responses, loader bus, ``rst``,
+       ``flush``
+     - words arrive as the dispatches hand them over (below)
+   * - ``lock_path``
+     - TX gearbox, TX and RX dispatch at 12 lanes
+     - streams, ``run``, word size, lane readies, ``rst``, ``flush``
+     - word size from 43 to 112 bits
+
+The AXI slave is left out. A free request port covers every order and
+spacing in which the slave can present requests, so the register block's own
+spacing is all that the proof relies on. The control proof treats the
+datapath's work as a free signal that keeps three rules, and the other two
+proofs show that the real work keeps them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule in ``lock_control``
+     - shown by
+   * - Work begins only from a beat taken in the cycle before, which needs
+       ``run`` two cycles before, or when the word size has just changed.
+     - ``lock_path`` for the gearbox and dispatches, ``lock_lane`` for
+       lanes, whose work begins only from a word on their bus
+   * - A reset or flush leaves no work in the next cycle.
+     - ``lock_lane``, ``lock_path``
+   * - Work shows on the busy inputs one cycle later.
+     - ``lock_lane`` for the forward engine and for inverse work that is two
+       cycles old. Newer inverse work came from the RX bus in the last
+       cycle, and ``lock_path`` shows the RX dispatch busy for that word.
+       The path's busy reaches the registers through one flop in the top
+       level, which was read and not proved.
+
+The lane proof has every input of a lane free except the hand-over rules, so
+it holds for each of the 12 lanes. Those rules are that a TX word comes on
+the lane's ready of two cycles before, an RX word on its ready of three
+cycles before, with no reset or flush since and no other word in the three
+cycles before. ``lock_path`` proves them for every lane at 12 lanes, and
+``lock_control`` proves the word size range that ``lock_path`` assumes. The
+inverse engine's own assertions are removed in the lane proof, because a
+free loader breaks the one on loader accesses during reads. They are proved
+in the RX arbiter proof. SRAM read data and top responses are free, which only
+widens what is proved.
+
+Bad inputs
+~~~~~~~~~~
+
+::
+
+   formal: lock_control: pass as expected
+   formal: lock_control_cover: pass as expected
+   formal: lock_control_run_only: fail as expected
+   formal: lock_control_no_busy: fail as expected
+   formal: lock_lane: pass as expected
+   formal: lock_lane_cover: pass as expected
+   formal: lock_lane_output: fail as expected
+   formal: lock_path: pass as expected
+   formal: lock_path_handover: fail as expected
+   25 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - input
+     - result
+     - time
+   * - ``lock_control``
+     - design, k-induction at depth 12
+     - pass
+     - under 1 s
+   * - ``lock_control_cover``
+     - lane SRAM read and top table read after reset
+     - both reached at step 11
+     - under 1 s
+   * - ``lock_control_run_only``
+     - ``locked = run``
+     - fails at step 17 (table access on work)
+     - 1 s
+   * - ``lock_control_no_busy``
+     - idle without ``!any_busy``
+     - fails at step 17
+     - 1 s
+   * - ``lock_lane``
+     - design, k-induction at depth 6
+     - pass
+     - under 1 s
+   * - ``lock_lane_cover``
+     - finished word in each engine
+     - forward at step 27, inverse at step 32
+     - 1 s
+   * - ``lock_lane_output``
+     - forward busy without ``out_valid``
+     - fails at step 28 (work not on busy)
+     - 1 s
+   * - ``lock_path``
+     - design, k-induction at depth 6
+     - pass
+     - under 1 s
+   * - ``lock_path_handover``
+     - RX dispatch busy without ``sent_recently``
+     - fails at step 5 (word just handed over not on busy)
+     - under 1 s
+
+The nine jobs take 9 seconds, and the whole of ``tests/formal/run.sh`` took
+4 minutes 15 seconds.
+
+A copy of the registers in which idle drops the settle count (``idle <=
+!run && !any_busy``) was also run, outside the script, and the lock proof
+passes on it. A beat taken in the last cycle of ``run`` shows on the busy
+inputs two cycles later and clears idle five cycles after ``run`` falls. The
+register block cannot execute its next request sooner than six cycles after
+the one that cleared ``run``, because each request waits for the AXI clock's
+phase twice, so the lock holds without the settle count. The settle count is
+therefore margin for the lock. What it does for the idle bit in the status
+register was not checked.
+
+Open
+~~~~
+
+The step from this proof to the arbiter proofs is an argument on the code,
+not a proof. Those proofs hold the loader's enables at 0, while the design
+uses them when no lane works. With no request, the arbiter picks no lane
+during a loader read, so its grant, response and priority flops keep their
+values and only the index and data registers change. In a lane, a loader
+access changes only the SRAM contents and address, data registers that a
+new word loads before it uses them, and the start of an inverse word, which
+it delays. The one-flop path busy register and
+the lane busy wiring of the top level were read, not proved. The AXI slave
+and the status register's idle bit are not covered.
