@@ -1,8 +1,8 @@
-// Cells cut out of the request proofs
+// Cells cut out of the gated flop search
 
-// The gated flops and the SRAM hold data only. No request, grant or read
-// sequence flop is behind a clock gate, so cutting these cells leaves the
-// properties' logic whole, and their free outputs only widen what is proved.
+// Use these only to find the flops behind clock gates, never in a proof.
+// With one clock, a flop on a black box's free gclk loads every cycle,
+// which is neither the design nor a superset of it.
 (* blackbox *)
 module dm_clock_gate (
   input  logic clk,
