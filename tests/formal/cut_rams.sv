@@ -1,4 +1,4 @@
-// SRAMs cut out of the lane lock proof
+// SRAMs cut out of the proofs
 
 // The read data is free, which only widens what is proved, because no
 // sequence or busy flop of the engines takes it in.

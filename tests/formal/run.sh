@@ -104,8 +104,10 @@ expect quiet_multicycle_every_edge "$(prove quiet_multicycle_every_edge quiet_mu
   "$build/quiet_multicycle_every_edge/dm_clock_reset.sv" $clock_files)" fail
 
 # One new top request per cycle and no waiting request at the forward arbiter
-# Clock gates and SRAMs are cut out, because they hold data only.
-request_files="$root/rtl/dm_pkg.sv $root/tests/formal/cut_cells.sv"
+# Clock gates are turned into flop enables and the SRAMs are cut out.
+request_files="$root/rtl/dm_pkg.sv $root/tests/formal/cut_rams.sv $gate_files"
+passes="flatten
+formalff -declockgate"
 tx_files="$root/rtl/dm_tx_dispatch.sv $root/rtl/dm_fwd_ram.sv $root/rtl/dm_fwd_engine.sv"
 check_file="$root/tests/formal/top_arbiter_check.sv"
 echo "formal: proving tx_top_requests"
