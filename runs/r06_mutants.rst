@@ -498,3 +498,109 @@ new word loads before it uses them, and the start of an inverse word, which
 it delays. The one-flop path busy register and
 the lane busy wiring of the top level were read, not proved. The AXI slave
 and the status register's idle bit are not covered.
+
+Attempt 7: clock gates in the request proofs
+--------------------------------------------
+
+The request proofs of attempts 3 and 5 ran with one clock and with
+``dm_clock_gate`` and the SRAMs as black boxes. With one clock, a flop
+clocked by a black box's free ``gclk`` loads in every cycle, which is
+neither what the design does nor a superset of it. The cut was therefore
+sound only if no gated flop reaches a property.
+
+A search (``tests/formal/gated_cone.sh``) flattens each request harness with
+the gates and SRAMs as black boxes, marks the flops clocked by a gate's
+``gclk`` and walks back from every assertion, assumption and cover, through
+flops as well. The harnesses' own invariants, the engines' assertions and
+the bound arbiter check are all included. No gated flop and no SRAM output
+reaches a property:
+
+.. list-table::
+   :header-rows: 1
+
+   * - harness
+     - properties
+     - clock gates
+     - gated flops (bits)
+     - flops in the cone (bits)
+     - gated flops in the cone
+   * - ``tx_top_requests``
+     - 7
+     - 109
+     - 133 (6736)
+     - 141 (362)
+     - 0
+   * - ``rx_top_requests``
+     - 936
+     - 146
+     - 294 (8794)
+     - 232 (556)
+     - 0
+   * - ``rx_top_requests`` with ``REQUESTS_ONLY``
+     - 53
+     - 146
+     - 294 (8794)
+     - 229 (520)
+     - 0
+   * - TX dispatch copy with its control flops on ``bus_clk`` (bad input)
+     - 7
+     - 109
+     - 137 (6774)
+     - 141 (362)
+     - 3 (36)
+
+On the bad input the search names ``u_dispatch.pointer``, ``ready_seen`` and
+``lane_valid`` and exits with an error. The four runs take 6 seconds. In the
+designs that the solver gets, no gate and no gated flop is left at all,
+because a harness has no outputs and ``prep`` removes every cell outside the
+property cones. The old form was therefore sound.
+
+The request proofs now read ``rtl/dm_clock_gate.sv`` with the kit gate's
+model and run ``flatten`` and ``formalff -declockgate``, as the lock proofs
+do, with the SRAMs still cut out (``tests/formal/cut_rams.sv``). A later
+change that puts a request flop behind a gate is then proved with the gate's
+real enable. The designs that the solver gets are the same in both forms,
+with equal counts of every cell type (names of merged wires differ), and
+every verdict is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - black-boxed gate
+     - gate as enable
+   * - ``tx_top_requests``
+     - pass, 1 s
+     - pass, 1 s
+   * - ``tx_top_requests_two_lanes``
+     - fail, 1 s
+     - fail, 1 s
+   * - ``tx_top_requests_repick``
+     - fail, 1 s
+     - fail, 1 s
+   * - ``rx_top_requests``
+     - pass, 129 s
+     - pass, 94 s
+   * - ``rx_top_requests_cover``
+     - pass, 17 s
+     - pass, 14 s
+   * - ``rx_top_requests_two_lanes``
+     - fail, 11 s
+     - fail, 10 s
+   * - ``rx_top_requests_two_slots``
+     - fail, 6 s
+     - fail, 5 s
+   * - ``rx_top_requests_repick``
+     - fail, 61 s
+     - fail, 62 s
+
+The whole of ``tests/formal/run.sh`` gave 25 passed and 0 failed in both
+forms, in 4 minutes 9 seconds before and 3 minutes 32 seconds after. With
+``FORMAL_DEEP=1`` and the gate as enable it gave 26 passed and 0 failed in
+12 minutes 35 seconds, with the deep cover reached in 513 s and
+``rx_top_requests`` proved in 117 s. The RX proof's time varies by about a
+third between runs, as in attempt 5, so the gate form is not faster.
+
+The search is run by hand and is not part of ``make formal``.
+``tests/formal/cut_cells.sv`` is now used only by the search, and its comment
+says so.
