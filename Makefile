@@ -197,9 +197,10 @@ model:
 	$(PYTHON) -m pytest -q -s model/tests
 	$(PYTHON) -m model.gen_cases --check tests/cases
 
-# Counter saturation proofs
+# Formal proofs and the gated-flop cone check
 formal:
 	tests/formal/run.sh
+	tests/formal/gated_cone.sh
 
 # Unit testbenches
 unit:

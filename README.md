@@ -94,8 +94,9 @@ Closed at release 1.0: the specification and plan (`doc/`), the reference
 model and test cases, the RTL of every unit, the top-level testbench with
 twelve runs, coverage, the mutant bar (26 of 30 caught; record r06), the
 formal proofs (counter saturation, the AXI quiet register behind the one
-multicycle path, and at most one new top request a cycle at the forward
-and the inverse arbiter), the constraints by mode, the flow from synthesis to GDS, the B0
+multicycle path, at most one new top request a cycle at the forward and
+the inverse arbiter, and the register lock that keeps the table loader off
+working lanes), the constraints by mode, the flow from synthesis to GDS, the B0
 ECO and its sign-off, the equivalence proofs of both netlists, the
 hand-off views of both revisions, and every own check. `signoff/pending`
 is empty. `make ci` runs the flow through detailed routing and the
@@ -111,8 +112,10 @@ Open, and known weaknesses:
   unreachable by the inverse arbiter proof (no lane's packer enters its
   late-response state), and survivor 26 needs a table read waiting when a
   clear ends, which the register block never has. Both arbiter proofs
-  assume that the table loader stays off the arbiters while lanes work;
-  the register lock that does this is not proved.
+  hold the table loader off the arbiters, and the register lock proofs
+  show that the lock does so (record r06, attempts 6 and 7). The top
+  level's busy wiring into the registers, with its one flop, was read and
+  not proved, and no proof covers the AXI slave.
 - The planned clock trunk and H-tree were not built. The tree builder's
   tree meets every clock target, as the plan's Clock tree section records,
   but its gated sub-trees are balanced only coarsely (58 ps on the worst
@@ -144,7 +147,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make equivalence`, `make equivalence-b0` | the equivalence proofs of A0's final netlist against the RTL, and of B0's against A0's and the RTL |
 | `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, scan shift, four-state power-on and B0 timing, and for B0 the change count |
 | `make paths` | the 20 worst setup endpoints of the final layout at SS |
-| `make formal` | the counter saturation, AXI quiet register and top arbiter proofs |
+| `make formal` | the counter saturation, AXI quiet register, top arbiter request and register lock proofs, and the check that no gated flop reaches a request property |
 | `make bench` | every run of the top-level testbench |
 | `make place` | synthesis and the flow through placement, each stage redone only when its inputs change |
 | `make early` | sign-off's early check on the placed design |
