@@ -10,8 +10,9 @@ versions of the clock tree and routing scripts that ce40dc5 holds. From run
 and the core is the outline of RTL freeze, 193.752 x 271.350 um in a die of
 198.072 x 275.670 um; before, they are the flow's. B0's hold figure is
 with B0's 10 ps hold uncertainty. Record r06 covers the testbench work
-on the mutant bar, which changed no layout, and r09 the release run of
-both revisions.
+on the mutant bar, which changed no layout. Records r09 and r10 cover the
+release runs of both revisions; release 1.1's run rebuilt release 1.0's
+layouts with the same SHA-256, so run 13 and its B0 appear twice.
 
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC    area um2   record
@@ -30,4 +31,6 @@ run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   over
 12    8117ce6              sign-off        +8.8      0.0        +10.2       0         0      31,645     r05_outline_and_signoff.rst
 13    71c33d5              release 1.0     +16.9     0.0        +7.5        0         0      31,886     r07_a0_closure.rst, r09
 B0    71c33d5, ECO of 13   release 1.0     +16.9     0.0        +2.5        0         0      31,888     r08_b0_eco.rst, r09
+13    6065fe7              release 1.1     +16.9     0.0        +7.5        0         0      31,886     r10_release_1_1.rst
+B0    6065fe7, ECO of 13   release 1.1     +16.9     0.0        +2.5        0         0      31,888     r10_release_1_1.rst
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
