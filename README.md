@@ -11,38 +11,36 @@ per cycle in each direction at 1.41 GHz. The block is one flat level,
 
 <img src="doc/images/arete_dm_floorplan.png" width="280" alt="arete_dm floorplan">
 
-The picture is A0 of release 1.0 (run 13, `make final`): the 24 SRAMs
+The picture is A0 of releases 1.0 and 1.1 (run 13, `make final`): the 24 SRAMs
 (outlined) in a 3 x 4 grid of lane tiles on a 193.752 x 271.350 um core,
 placed cells coloured by lane (twelve colours) and by unit (forward top
 table blue, inverse top table purple, TX units orange, RX units green, AXI,
 registers and clocking red), the clock tree yellow, cells added by layout
 grey, and the pins red on the west, east and south edges.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 71c33d5. One `make signoff` from a clean checkout of
-it built A0 (run 13) from synthesis to the GDS, signed it off, made B0 by
-the ECO on A0's routed database and signed that off, each in both modes
-(`func` and `shift`, SS, TT and FF with extracted parasitics) with the
-release bars (`--release`). The run is recorded in `runs/r09_release_1_0.rst`.
+Release 1.1 is commit 6065fe7. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it built A0 (run 13) from synthesis to the GDS,
+signed it off, made B0 by the ECO on A0's routed database and signed that
+off, each in both modes (`func` and `shift`, SS, TT and FF with extracted
+parasitics) with the release bars, and ran every own check on both
+revisions. `make` exited with status 0 after 169 minutes. The run is
+recorded in `runs/r10_release_1_1.rst`.
 
 | revision | what it is | verdict |
 |---|---|---|
-| A0 | the layout of the flow, 115,462 placed instances | **SIGNOFF PASS** (release); the own checks pass, the B0 trial after a fix (below) |
-| B0 | A0 with 10 ps hold uncertainty and a 75 ps data transition limit, by a 40-cell ECO | **SIGNOFF PASS** (release); the own checks pass, the B0 trial after a fix (below) |
+| A0 | the layout of the flow, 115,462 placed instances | **SIGNOFF PASS** (release); every own check passes |
+| B0 | A0 with 10 ps hold uncertainty and a 75 ps data transition limit, by a 40-cell ECO | **SIGNOFF PASS** (release); every own check passes |
 
 Both revisions are delivered with their hand-off views (`make views`,
 described in the integration notes).
 
-`make signoff` itself exited with status 1. Both sign-offs passed, and
-every own check passed but one: the B0 trial (`make check-b0`) stopped
-before it judged anything, on A0 and on B0, because it read the layout
-constraints, whose removal of the `scan_en` input delay OpenROAD refuses
-under the port-budget helper. Commit 8291db9 has the trial read sign-off's
-`func` and `shift` constraints instead. Run on the release build after
-that fix, it passed on both revisions: no hold endpoint fails at 10 ps at
-SS or FF, and no data net exceeds 75 ps on B0 (16 on A0 at SS, which the
-ECO mends). `make signoff` has not run again as one command after the fix.
+Release 1.1 has release 1.0's RTL, constraints, flow and layouts (commit
+71c33d5, record r09; the final DEFs have the same SHA-256). In release
+1.0's run, `make signoff` exited with status 1, because the B0 trial read
+the layout constraints and stopped before it judged anything. Since
+8291db9 it reads sign-off's `func` and `shift` constraints.
 
 **RTL freeze.** The RTL is frozen with the outline of the implementation
 plan (Floorplan): a core of 193.752 x 271.350 um (1.40:1) in a die of
@@ -51,9 +49,10 @@ needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the release run (commit 71c33d5, `make signoff SIGNOFF_FLAGS=--release` on a clean clone) unless the last column
-names another source; runs are described in `runs/`. Sign-off figures are
-from `signoff run` at SS with OCV (hold also at FF). B0 has A0's RTL, so
+Figures come from the release 1.1 run (commit 6065fe7, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone) unless the last column names
+another source. Release 1.0's run gave the same figures, and `runs/`
+describes every run. Sign-off figures are from `signoff run` at SS with OCV (hold also at FF). B0 has A0's RTL, so
 the function figures are the same for both.
 
 | target | limit | A0 (run 13) | B0 (ECO of run 13) | source |
@@ -90,20 +89,24 @@ r07 break the count down.
 
 ## What is closed and open
 
-Closed at release 1.0: the specification and plan (`doc/`), the reference
+Closed at release 1.1: the specification and plan (`doc/`), the reference
 model and test cases, the RTL of every unit, the top-level testbench with
 twelve runs, coverage, the mutant bar (26 of 30 caught; record r06), the
 formal proofs (counter saturation, the AXI quiet register behind the one
-multicycle path, at most one new top request a cycle at the forward and
-the inverse arbiter, and the register lock that keeps the table loader off
-working lanes), the constraints by mode, the flow from synthesis to GDS, the B0
+multicycle path, and at most one new top request a cycle at the forward
+arbiter), the constraints by mode, the flow from synthesis to GDS, the B0
 ECO and its sign-off, the equivalence proofs of both netlists, the
 hand-off views of both revisions, and every own check. `signoff/pending`
-is empty. `make ci` runs the flow through detailed routing and the
-equivalence proof; on a clean clone of 0d68482 with an empty HOME, `.ci/run`
-passed in 31 minutes. The later commits change documents,
-`runs/signoff.csv` and the B0 trial (`make check-b0`, its script and its
-damaged case), none of which `make ci` runs.
+is empty.
+
+After the release commit, the proof at the inverse arbiter was closed, the
+register lock that both arbiter proofs rely on was proved, and the request
+proofs were moved onto the real clock gate (record r06, attempts 5 to 7).
+These commits change only `tests/formal/`, the `formal` target, record r06
+and documents, so the layouts and sign-off figures stand. `make ci` runs
+the flow through detailed routing and the equivalence proof. On a clean
+clone of 20ca3e5 with an empty HOME, `.ci/run` passed in 35 minutes; the
+later commits change documents and run records only.
 
 Open, and known weaknesses:
 
@@ -127,7 +130,9 @@ Open, and known weaknesses:
   drop are estimates and they are black boxes in LVS and DRC. The DRC deck
   ran on 112 of the die's 560 windows.
 - The ECO stage's own extraction reads 16 pins over 75 ps after its
-  routing, where sign-off reads none; the B0 figures are sign-off's.
+  routing (75.1 to 76.4 ps), where sign-off reads none. The ECO repairs
+  against sign-off's A0 parasitics with 5% of the limit in hand, and the B0
+  figures are sign-off's.
 
 ## Using the repository
 
