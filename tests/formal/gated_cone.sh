@@ -33,7 +33,7 @@ expect() {
   fi
 }
 
-cut="$root/rtl/dm_pkg.sv $root/tests/formal/cut_cells.sv"
+cut="$root/rtl/dm_pkg.sv $root/tests/formal/cut_cells.sv $root/tests/formal/cut_rams.sv"
 tx="$root/rtl/dm_fwd_ram.sv $root/rtl/dm_fwd_engine.sv $root/rtl/dm_top_arbiter.sv $root/tests/formal/top_arbiter_check.sv"
 rx="$root/rtl/dm_rx_dispatch.sv $root/rtl/dm_inv_ram.sv $root/rtl/dm_inv_engine.sv $root/rtl/dm_rx_collector.sv \
   $root/rtl/dm_top_arbiter.sv $root/tests/formal/top_arbiter_check.sv"
