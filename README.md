@@ -105,7 +105,7 @@ proofs were moved onto the real clock gate (record r06, attempts 5 to 7).
 These commits change only `tests/formal/`, the `formal` target, record r06
 and documents, so the layouts and sign-off figures stand. `make ci` runs
 the flow through detailed routing and the equivalence proof. On a clean
-clone of 3b71632 with an empty HOME, `.ci/run` passed in 35 minutes; the
+clone of 3b71632 with an empty HOME, `.ci/run` passed in 30 minutes; the
 later commits change documents only.
 
 Open, and known weaknesses:
