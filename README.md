@@ -116,7 +116,7 @@ Open, and known weaknesses:
   late-response state), and survivor 26 needs a table read waiting when a
   clear ends, which the register block never has. Both arbiter proofs
   hold the table loader off the arbiters, and the register lock proofs
-  show that the lock does so (record r06, attempts 6 and 7). The top
+  show that the lock does so (record r06, attempt 6). The top
   level's busy wiring into the registers, with its one flop, was read and
   not proved, and no proof covers the AXI slave.
 - The planned clock trunk and H-tree were not built. The tree builder's
