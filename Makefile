@@ -16,12 +16,15 @@ RTL_DEFINES := $(call design_field,defines)
 SYNTH_PARAMETERS ?=
 
 STAGE = $(PYTHON) flow/stage.py
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SDC := constraints/flow.sdc
+LAYOUT_SDC_FILES ?= $(CONSTRAINTS)
+FLOW_SDC ?= constraints/flow.sdc
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_TOML ?= signoff/$(SIGNOFF_NAME).toml
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED := $(BUILD)/5_place
-LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk $(PNR_SETUP)
+LAYOUT_COMMON := flow/common.tcl flow/load.tcl flow/save.tcl flow/tiles.tcl $(SETTINGS) $(LAYOUT_SDC_FILES) tools/tools.mk $(PNR_SETUP)
 LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 
 .PHONY: ci model formal unit bench function synth floorplan global_place scan_stitch place cts groute route final flow-route-ci views equivalence equivalence-bad-input image check-design check-floorplan check-selftest \
@@ -31,7 +34,7 @@ LAYOUT_ENV = env FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(DESIGN)
 synth:
 	@mkdir -p $(BUILD)/synth
 	@$(STAGE) --name synth --stamp $(BUILD)/1_synth.stamp --log $(BUILD)/logs/1_synth.log \
-		--inputs design.json $(RTL_FILES) $(SETTINGS) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+		--inputs design.json $(RTL_FILES) $(SETTINGS) $(LAYOUT_SDC_FILES) tools/synth.tcl tools/tools.mk \
 		--outputs $(NETLIST) --variables SYNTH_PARAMETERS FLOW_SETTINGS -- \
 		env SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 		SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=$(FLOW_SDC) \
@@ -146,20 +149,20 @@ flow-route-ci: route
 	FLOW_DEF=$(ROUTED).def FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit flow/check_design.tcl \
 		> $(BUILD)/logs/check_route_design.log 2>&1 || (tail -30 $(BUILD)/logs/check_route_design.log; exit 1)
 	@$(PYTHON) flow/check_log.py $(BUILD)/logs/check_route_design.log
-	@$(PYTHON) flow/check_route.py $(BUILD)/logs/8_route.log signoff/pending $(DESIGN)
+	@$(PYTHON) flow/check_route.py $(BUILD)/logs/8_route.log signoff/pending $(SIGNOFF_NAME)
 
 # Equivalence of the final netlist with the RTL, in the build folder's real path
 SLOW_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$liberty(slow)' | tclsh)
 EQUIV_ENV = LIBERTY="$(SLOW_LIBERTY)" TOP=$(DESIGN) SCAN_OUT=scan_out PYTHON=$(PYTHON)
 equivalence: final
-	@$(EQUIV_ENV) $(EQCHECK) $(FINAL)/$(DESIGN).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL_FILES)
+	@$(EQUIV_ENV) $(EQCHECK) $(FINAL)/$(DESIGN).v $(BUILD)/synth/stages $(realpath $(BUILD))/equivalence $(RTL_FILES)
 
 # The proof must find the output driver of axil_rdata[0] inverted
 DAMAGED := $(BUILD)/equivalence_damaged
 equivalence-bad-input: final
 	@mkdir -p $(DAMAGED)
 	@$(PYTHON) scripts/damage_netlist.py $(FINAL)/$(DESIGN).v $(DAMAGED)/$(DESIGN).v 'axil_rdata[0]'
-	@if $(EQUIV_ENV) $(EQCHECK) $(DAMAGED)/$(DESIGN).v $(BUILD)/synth/stages $(realpath build)/flow/equivalence_damaged \
+	@if $(EQUIV_ENV) $(EQCHECK) $(DAMAGED)/$(DESIGN).v $(BUILD)/synth/stages $(realpath $(BUILD))/equivalence_damaged \
 		$(RTL_FILES) > $(DAMAGED)/run.log 2>&1; then \
 		echo "equivalence-bad-input: FAIL, the damaged netlist passed"; exit 1; fi
 	@tail -3 $(DAMAGED)/run.log
@@ -219,7 +222,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACED).def
+	signoff run $(SIGNOFF_TOML) --early $(PLACED).def
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -239,7 +242,8 @@ CHECK_ENV = env CHECK_DEF=$(CHECK_LAYOUT)
 
 .PHONY: checks check-clock check-vt check-utilization check-scan check-xcheck check-b0 check-bad-inputs
 
-checks: check-clock check-vt check-utilization check-scan check-xcheck check-b0
+OWN_CHECKS ?= check-clock check-vt check-utilization check-scan check-xcheck check-b0
+checks: $(OWN_CHECKS)
 
 check-clock:
 	@$(CHECK_RUN) clock $(CHECK_OUT)/clock.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,SS) $(OPENROAD) -no_init -exit scripts/clock_check.tcl
@@ -279,8 +283,9 @@ check-bad-inputs:
 	CHECKS=$(CHECKS) PLACED_DEF=$(PLACED).def CHECK_LAYOUT=$(CHECK_LAYOUT) NETLIST=$(NETLIST) \
 		OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) scripts/check_bad_inputs.sh
 
-# Whole sign-off of both revisions: A0's flow to the GDS as far as it changed, A0's sign-off and own checks,
-# then the B0 ECO on A0's routed database with its sign-off and own checks. --record renews runs/signoff.csv.
+# Whole sign-off of every configuration: A0's flow to the GDS as far as it changed, A0's sign-off and own checks,
+# the B0 ECO on A0's routed database with its sign-off and own checks, then the compact derivative's flow,
+# sign-off and own checks. --record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-a0
@@ -288,14 +293,51 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
-	echo "signoff: A0 and B0 sign-off and own checks give status $$status"; exit $$status
+	$(MAKE) signoff-compact || status=1; \
+	echo "signoff: A0, B0 and compact sign-off and own checks give status $$status"; exit $$status
 
 signoff-a0: final
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run $(SIGNOFF_TOML) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	echo "signoff-a0: sign-off exit and own checks give status $$status"; exit $$status
 
 # B0 ECO and its sign-off
 include eco/eco.mk
+
+# Compact derivative: the same flow in a folder of its own, with its settings and B0's constraints
+COMPACT := $(DESIGN)_compact
+COMPACT_BUILD := build/compact
+COMPACT_SIGNOFF_OUT := build/signoff/compact
+COMPACT_CHECKS := check-clock check-vt check-utilization check-scan check-xcheck check-floorplan-layout
+COMPACT_VARS = BUILD=$(COMPACT_BUILD) FLOW_SETTINGS=flow/compact.tcl LAYOUT_SDC_FILES="$(ECO_SDC)" \
+	FLOW_SDC=$(ECO_CONSTRAINTS)/flow.sdc SIGNOFF_NAME=$(COMPACT) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
+	CHECKS=build/checks/compact OWN_CHECKS="$(COMPACT_CHECKS)"
+.PHONY: signoff-compact compact-ci
+
+# Any target of the flow for the derivative, such as compact-place or compact-final
+compact-%: $(ECO_SDC)
+	@$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# The whole floorplan and scan check on a final layout
+check-floorplan-layout:
+	@$(CHECK_RUN) floorplan $(CHECK_OUT)/floorplan_layout.log sh -c '$(CHECK_ENV) $(OPENROAD) -no_init -exit \
+		scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan_full.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL) " $(CHECK_OUT)/floorplan_full.log; \
+		summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(CHECK_OUT)/floorplan_full.log) || \
+		{ echo "floorplan: FAIL, no summary in $(CHECK_OUT)/floorplan_full.log"; exit 1; }; \
+		echo "FIGURE floorplan_failed $$(echo "$$summary" | sed "s/.* \([0-9]*\) failed/\1/")"; \
+		case "$$summary" in *" 0 failed") exit $$status ;; *) exit 1 ;; esac'
+
+# Continuous integration of the derivative through the detailed route, with its early check and proof
+compact-ci: compact-flow-route-ci compact-early compact-equivalence
+
+# Derivative sign-off: its flow to the GDS, the command under its limits, then its own checks
+signoff-compact: compact-final
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/$(COMPACT).toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) -k compact-checks CHECK_LAYOUT=$(COMPACT_BUILD)/final/$(DESIGN).def \
+		CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_OUT)/parasitics || status=1; \
+	echo "signoff-compact: sign-off exit and own checks give status $$status"; exit $$status

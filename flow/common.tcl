@@ -24,6 +24,7 @@ plain_step stage_setup {} {}
 plain_step tree_repair_setup {} {}
 plain_step run_global_placement {args} { global_placement {*}$args }
 plain_step build_clock_tree {args} { clock_tree_synthesis {*}$args }
+plain_step balance_clock_tree {} { puts "balance_clock_tree: no balancing step without the layout tool's own" }
 
 # Leave the routed design as the global route stage repaired it
 # OpenROAD 26Q2 stopped (RSZ-0074) or crashed when it repaired a block after the detailed route, so

@@ -216,6 +216,55 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Clock pins of the worst setup path's two registers
+proc worst_pair {} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    set pins {}
+    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_cells -of_objects $end]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {![llength $clock_pin]} {
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $::sram_clock_pin"]
+        }
+        if {![llength $clock_pin]} {
+            puts "cts: the worst path ends at [get_full_name $end], which has no clock pin"
+            return ""
+        }
+        lappend pins [lindex $clock_pin 0]
+    }
+    return [list $pins [get_property $path slack]]
+}
+proc report_pair {label pins} {
+    lassign $pins launch capture
+    set launch_time [clock_arrival $launch slow core_clk]
+    set capture_time [clock_arrival $capture slow core_clk]
+    if {$launch_time eq "" || $capture_time eq ""} return
+    puts [format "%s: launch %s at %.1f ps, capture %s at %.1f ps, skew %.1f ps" $label [get_full_name $launch] \
+        $launch_time [get_full_name $capture] $capture_time [expr {$capture_time - $launch_time}]]
+}
+
+# Balance the gated sub-trees
+# The tree builder balances each gated sub-tree on its own, so registers under gates of different depth
+# can see the edge tens of picoseconds apart on one path.
+if {$clock_balance} {
+    set before [worst_pair]
+    if {$before ne ""} {
+        report_pair "worst path before balancing, slack [format %.1f [lindex $before 1]] ps" [lindex $before 0]
+    }
+    balance_clock_tree
+    detailed_placement
+    estimate_parasitics -placement
+    if {$before ne ""} {
+        report_pair "same pair after balancing" [lindex $before 0]
+    }
+    set after [worst_pair]
+    if {$after ne ""} {
+        report_pair "worst path after balancing, slack [format %.1f [lindex $after 1]] ps" [lindex $after 0]
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Repair setup, then hold at both corners
 tree_repair_setup
 repair_timing -setup -setup_margin $cts_setup_margin

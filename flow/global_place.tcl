@@ -82,6 +82,26 @@ dict for {inst place} $seeds {
     $inst setPlacementStatus PLACED
 }
 
+# Hold the fenced units inside their regions
+foreach {fence patterns} $region_fences {
+    lassign $region_box($fence) x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $fence]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "Region $fence holds $members cells"
+}
+
 run_global_placement -skip_initial_place -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
 
 # SRAMs: the M5 straps pass over them and drop onto their M4 supply pins
-define_pdn_grid -name sram -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

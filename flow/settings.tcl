@@ -60,7 +60,8 @@ set band_east 4.0
 set band_centre 24.0
 set tile_columns 3
 set tile_rows 4
-set macro_halo 2.0
+set macro_halo_x 2.0
+set macro_halo_y 2.0
 set pin_channel_min 20.0
 
 # Pins
@@ -98,6 +99,8 @@ set region_guides {
     centre_west {u_top_fwd.*}
     centre_east {u_top_inv.*}
 }
+# Regions that hold their cells through placement, as region name and instance patterns
+set region_fences {}
 
 # Scan
 set scan_chain_count 32
@@ -135,6 +138,9 @@ set forward_delay_buffer BUFx2_ASAP7_75t_SL
 set forward_offset_max 15
 set forward_buffers_max 12
 
+# Balance the gated sub-trees against each other once the tree is built
+set clock_balance 0
+
 # Post-tree repair
 set cts_setup_margin 5
 # B0 adds 5 ps of hold uncertainty, so A0 keeps part of it in hand.
@@ -157,6 +163,8 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 
 # Targets the floorplan check holds the layout to
 set target_utilization_max 0.62
+set target_halo_min_x 2.0
+set target_halo_min_y 2.0
 set target_scan_chain_spread 0.10
 
 # Add the settings of the layout tool's own commands

@@ -33,3 +33,4 @@ set region_box(east) [list $array_x1 [expr {$core_y0 + $band_south}] $core_x1 $c
 set centre_x [expr {($array_x0 + $array_x1) / 2}]
 set region_box(centre_west) [list $array_x0 $centre_y0 $centre_x $centre_y1]
 set region_box(centre_east) [list $centre_x $centre_y0 $array_x1 $centre_y1]
+set region_box(centre) [list $array_x0 $centre_y0 $array_x1 $centre_y1]

@@ -124,20 +124,23 @@ result [expr {![llength $bad]}] pin_channels \
     [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : [format "narrowest %.2f um (at least %.0f um)" $narrowest $pin_channel_min]}]
 
 # Keep-outs: no row reaches into a macro's halo
-set halo [expr {round($macro_halo * $dbu)}]
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
 set bad {}
 foreach inst $macros {
     set box [$inst getBBox]
     foreach row [$block getRows] {
         set area [$row getBBox]
-        if {[$area xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$area xMax] &&
-            [$area yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$area yMax]} {
+        if {[$area xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$area xMax] &&
+            [$area yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$area yMax]} {
             lappend bad "row [$row getName] enters the halo of [$inst getName]"
         }
     }
 }
-result [expr {$macro_halo >= 2.0 && ![llength $bad]}] keep_outs \
-    [expr {[llength $bad] ? [join [lrange $bad 0 2] "; "] : "no rows within $macro_halo um of a macro (at least 2 um)"}]
+set halo_ok [expr {$macro_halo_x >= $target_halo_min_x && $macro_halo_y >= $target_halo_min_y}]
+result [expr {$halo_ok && ![llength $bad]}] keep_outs \
+    [expr {[llength $bad] ? [join [lrange $bad 0 2] "; "] : [format "no rows within %.1f um (x) and %.1f um (y) of a macro (at least %.1f and %.1f um)" \
+        $macro_halo_x $macro_halo_y $target_halo_min_x $target_halo_min_y]}]
 
 # Pin sides and layers
 set sides {
