@@ -165,6 +165,7 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 set target_utilization_max 0.62
 set target_halo_min_x 2.0
 set target_halo_min_y 2.0
+set target_region_utilization_max 0.80
 set target_scan_chain_spread 0.10
 
 # Add the settings of the layout tool's own commands
