@@ -240,9 +240,9 @@ CHECK_OUT = $(CHECKS)/$(basename $(notdir $(CHECK_LAYOUT)))
 CHECK_RUN := scripts/run_check.sh
 CHECK_ENV = env CHECK_DEF=$(CHECK_LAYOUT)
 
-.PHONY: checks check-clock check-vt check-utilization check-scan check-xcheck check-b0 check-bad-inputs
+.PHONY: checks check-clock check-vt check-utilization check-regions check-scan check-xcheck check-b0 check-bad-inputs
 
-OWN_CHECKS ?= check-clock check-vt check-utilization check-scan check-xcheck check-b0
+OWN_CHECKS ?= check-clock check-vt check-utilization check-regions check-scan check-xcheck check-b0
 checks: $(OWN_CHECKS)
 
 check-clock:
@@ -258,6 +258,10 @@ check-utilization:
 		$(CHECK_OUT)/floorplan.log) || { echo "utilization: FAIL, no utilization line in $(CHECK_OUT)/floorplan.log"; exit 1; }; \
 		echo "$$line"; echo "FIGURE utilization_percent $$(echo "$$line" | sed -n "s/^[A-Z]* utilization: \([0-9.]*\)%.*/\1/p")"; \
 		case "$$line" in PASS*) ;; *) exit 1 ;; esac'
+
+# Utilization of every lane tile and band, with the cells that lie outside their own region
+check-regions:
+	@$(CHECK_RUN) regions $(CHECK_OUT)/regions.log $(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/region_utilization.tcl
 
 check-scan:
 	@$(CHECK_RUN) scan_shift $(CHECK_OUT)/scan_shift.log scripts/scan_shift.sh $(CHECK_LAYOUT)
@@ -310,7 +314,7 @@ include eco/eco.mk
 COMPACT := $(DESIGN)_compact
 COMPACT_BUILD := build/compact
 COMPACT_SIGNOFF_OUT := build/signoff/compact
-COMPACT_CHECKS := check-clock check-vt check-utilization check-scan check-xcheck check-floorplan-layout
+COMPACT_CHECKS := check-clock check-vt check-utilization check-regions check-scan check-xcheck check-floorplan-layout
 COMPACT_VARS = BUILD=$(COMPACT_BUILD) FLOW_SETTINGS=flow/compact.tcl LAYOUT_SDC_FILES="$(ECO_SDC)" \
 	FLOW_SDC=$(ECO_CONSTRAINTS)/flow.sdc SIGNOFF_NAME=$(COMPACT) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
 	CHECKS=build/checks/compact OWN_CHECKS="$(COMPACT_CHECKS)"
