@@ -44,6 +44,10 @@ rm -f "$damaged"
 expect_fail utilization_extra_cells env CHECK_CASE=tests/cases/checks/utilization_extra_cells.tcl \
   make -s check-utilization CHECK_LAYOUT="$layout" CHECKS="$out" OPENROAD="$openroad"
 
+# Region utilization with the cells of tile 11 moved onto tile 0
+expect_fail regions_tile_moved env CHECK_CASE=tests/cases/checks/regions_tile_moved.tcl \
+  make -s check-regions CHECK_LAYOUT="$layout" CHECKS="$out" OPENROAD="$openroad"
+
 # Scan shift with one chain tied off in the middle
 expect_fail scan_broken_chain scripts/scan_shift.sh "$layout" --break-chain 7
 
