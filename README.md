@@ -150,7 +150,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make eco` | the B0 ECO on A0's routed database and A0's sign-off parasitics |
 | `make views` | the hand-off folders of A0 and B0 under `build/handoff` |
 | `make equivalence`, `make equivalence-b0` | the equivalence proofs of A0's final netlist against the RTL, and of B0's against A0's and the RTL |
-| `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, scan shift, four-state power-on and B0 timing, and for B0 the change count |
+| `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, utilization per lane tile and band, scan shift, four-state power-on and B0 timing, and for B0 the change count |
 | `make paths` | the 20 worst setup endpoints of the final layout at SS |
 | `make formal` | the counter saturation, AXI quiet register, top arbiter request and register lock proofs, and the check that no gated flop reaches a request property |
 | `make bench` | every run of the top-level testbench |
