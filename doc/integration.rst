@@ -129,7 +129,34 @@ same, so B0's views replace A0's one for one.
 Power
 -----
 
-The block's static IR drop is at most 3% of the supply on each rail, with
-the SRAMs counted at 3.0 mW for each 256x64 macro and 2.0 mW for each 256x32
-macro. The DSP's grid adds its own drop to this share, so budget the two
-together.
+On the workload run of the testbench at SS, sign-off gives the block
+172.2 mW (run 13, the release 1.1 sign-off of commit 6065fe7), about
+273 mA at 0.63 V. Most of it is the SRAMs' share, which is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - standard cells
+     - 17.9
+   * - 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro)
+     - 94.2
+   * - 24 SRAMs, the specification's 3.0 mW per ``fakeram_256x64`` and
+       2.0 mW per ``fakeram7_256x32``
+     - 60.0
+   * - total
+     - 172.2
+
+The first two rows are sums over sign-off's per-instance power table
+(``power/instances.tsv`` in its folder, column ``total_w``). Sign-off adds
+the specification's per-macro figures on top of the SRAMs' own power. The
+SRAM Liberty is a typical-only black box, and nearly all of its power is a
+fixed 1.345 pJ at each clock edge, whether the SRAM is read or not. The
+SRAMs are therefore counted at 154.2 mW, about 2.6 times the 60 mW that the
+specification assumes for them.
+
+The block's static IR drop is at most 3% of the supply on each rail. Sign-off
+computes it with the current of the whole 172.2 mW, SRAM allowance included,
+and finds 2.23% on VSS (14.1 mV) and 2.20% on VDD (13.8 mV) for run 13. The
+DSP's grid adds its own drop to this share, so budget the two together.

@@ -87,6 +87,24 @@ buffers for timing, slew and hold, the port buffers and the clock tree, and
 rebuilds some logic. The implementation plan (Units, Size) and run record
 r07 break the count down.
 
+The power of run 13 (the release 1.1 sign-off of commit 6065fe7) is mostly
+the SRAMs'. Sign-off's 172.2 mW at SS on the workload run splits as follows.
+The first two rows are sums over sign-off's per-instance power table
+(`power/instances.tsv` in its folder, column `total_w`), and sign-off adds
+the third from the specification's per-macro figures.
+
+| part of the 172.2 mW | mW |
+|---|---|
+| standard cells | 17.9 |
+| 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro) | 94.2 |
+| 24 SRAMs, the specification's 3.0 mW per `fakeram_256x64` and 2.0 mW per `fakeram7_256x32` | 60.0 |
+
+The SRAM Liberty is a typical-only black box, and nearly all of its power is
+a fixed 1.345 pJ at each clock edge, whether the SRAM is read or not. The
+SRAMs are therefore counted at 154.2 mW, about 2.6 times the 60 mW that the
+specification assumes for them. The IR drop of 2.23% is computed with that
+current, so it is an estimate as the power is.
+
 ## What is closed and open
 
 Closed at release 1.1: the specification and plan (`doc/`), the reference
