@@ -382,41 +382,178 @@ The RTL is frozen with this outline, at the state of commit 0d5ab18. A later
 RTL change needs a reason from a report, a review finding or a failing
 test.
 
-The regions below are placement guides, not fences.
+Global placement starts the registers and clock gates of each unit in one
+of the regions below, chosen by instance name in the flow settings, and
+every cell that synthesis renamed at the mean of the started cells on its
+nets. The placer then moves every cell freely. The regions are therefore
+starting places and not the layout. Where the units ended is given under
+Placed units.
 
 .. list-table::
    :header-rows: 1
 
-   * - region
+   * - start region
      - place
-     - contents
+     - units started there
    * - south band
      - 15 um along the south edge
-     - AXI slave, registers, loader head, clock and reset, histogram and
-       counters
+     - ``u_axil_slave``, ``u_regs``, ``u_loader``, ``u_clock_reset``,
+       ``u_tx_histogram``, ``u_rx_counters``
    * - west band
      - 7 um above the south band
-     - TX ingress, gearbox and dispatch head, RX collector tail and gearbox
+     - ``u_tx_gearbox``, ``u_tx_dispatch``, ``u_rx_collector``,
+       ``u_rx_gearbox``
    * - east band
      - 4 um above the south band
-     - TX collector and egress, RX ingress and dispatch head
+     - ``u_tx_collector``, ``u_rx_dispatch``
    * - centre band
      - 24 um across the lane array at mid height
-     - top forward table (west half), top inverse table (east half),
-       arbiters
+     - ``u_top_fwd`` (west half), ``u_top_inv`` (east half)
    * - lane tiles
-     - 3 columns by 4 rows of about 56 x 54 um, two rows south and two
+     - 3 columns by 4 rows of about 61 x 58 um, two rows south and two
        north of the centre band
-     - one lane each
+     - ``g_lane[N]`` in tile N, counted by rows from the southwest
 
 In a tile the forward SRAM stands at the west side, mirrored (MY) so that
 its pins face east, and the inverse SRAM at the east side in R0 with its
-pins facing west. The lane logic sits between the two pin edges. Next
-tiles put their macros back to back, where there are no pins. Macros take
-only R0, MY, MX and R180, lie on the placement grid with a 2 um halo, and
-facing pin edges are at least 20 um apart. Pins are on M4 and M6 on the
-west and east edges and on M5 on the south edge. Signals route on M1 to M7,
-and M8 and M9 carry power.
+pins facing west. The macros are fixed there before placement, and the lane
+logic was meant to sit between the two pin edges. Next tiles put their
+macros back to back, where there are no pins. Macros take only R0, MY, MX
+and R180, lie on the placement grid with a 2 um halo, and facing pin edges
+are at least 20 um apart. Pins are on M4 and M6 on the west and east edges
+and on M5 on the south edge. Signals route on M1 to M7, and M8 and M9 carry
+power.
+
+Placed units
+~~~~~~~~~~~~
+
+The table gives where the placer left each unit in run 13, the A0 layout of
+release 1.1 (commit 6065fe7). The centre is the area-weighted centre of the
+unit's registers and clock gates in the final DEF, in um from the die's
+southwest corner, as ``scripts/unit_centres.py`` reports it. Synthesis
+renames the rest of the logic, so it is not counted. Global placement set
+these places, and the later stages moved no centre by more than 1 um. The
+reasons come from tracing each unit's registers through the logic of the
+globally placed netlist to the registers and pins that they reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - start region
+     - centre
+     - why it is there
+   * - ``u_axil_slave``
+     - south
+     - 112, 9
+     - Most of its connections are the AXI4-Lite pins at the south edge.
+   * - ``u_clock_reset``
+     - south
+     - 118, 17
+     - It stays beside its reset pins at the south edge.
+   * - ``u_rx_counters``
+     - south
+     - 94, 33
+     - It sits near the register block's snapshot registers in the south
+       band, the only reader of its counters.
+   * - ``u_tx_histogram``
+     - south
+     - 124, 49
+     - It sits between the TX collector, whose egress beats it counts, and
+       the register block's snapshot registers.
+   * - ``u_regs``
+     - south
+     - 105, 72
+     - It spreads north from y = 14 to 136 um (its central 80%), between
+       the slave, counters and histogram that it reads and the lane engines
+       that its format registers feed.
+   * - ``u_loader``
+     - south
+     - 112, 80
+     - It sits between the two top tables, which it writes in opposite
+       corners, and the lanes whose table reads it collects.
+   * - ``u_tx_gearbox``
+     - west
+     - 12, 218
+     - It stays beside the TX payload pins (around y = 197 um).
+   * - ``u_tx_dispatch``
+     - west
+     - 44, 227
+     - It sits between the gearbox and the lanes' forward input words,
+       which gathered in the north.
+   * - ``u_rx_collector``
+     - west
+     - 26, 133
+     - It sits between the lanes' packers and the RX gearbox.
+   * - ``u_rx_gearbox``
+     - west
+     - 5, 145
+     - It stays beside the RX payload pins (around y = 145 um).
+   * - ``u_tx_collector``
+     - east
+     - 167, 63
+     - It sits between the lanes' forward output words and the TX
+       amplitude pins (around y = 80 um).
+   * - ``u_rx_dispatch``
+     - east
+     - 181, 151
+     - It stays beside the RX amplitude pins (around y = 154 um) and the
+       lanes' inverse input buffers.
+   * - ``u_top_fwd``
+     - centre, west half
+     - 47, 21
+     - Not explained by its connections (see below).
+   * - ``u_top_inv``
+     - centre, east half
+     - 160, 231
+     - Not explained by its connections (see below).
+
+The top tables left the centre band for the southwest and northeast
+corners. Their arbiters stayed near the lane engines, at (82, 165) um and
+(113, 163) um, and the registers that each table reaches centre at about
+(101, 178) um for the forward table and (76, 130) um for the inverse table,
+so nothing in their connections pulls them to a corner. Each entry array,
+with its read multiplexer, meets the rest of the design only through the
+loader's write bus and the index and data of its arbiter (8 bits each, 9
+for the inverse data), so the placer could push it out of the crowded
+middle at little cost in wire. Why it chose these two corners was not
+found. The A0 flow sets no placement region, so nothing holds a table where
+it started.
+
+The lanes moved most. Every lane's central 80% box is at least 75 um wide
+and 156 um tall, against a tile of 61 x 58 um, and the lane centres lie
+within x = 88 to 133 um and y = 102 to 183 um. A lane exchanges 112-bit and
+128-bit words with the dispatchers and collectors, but only 74 signals with
+its forward SRAM and 138 with its inverse SRAM. The placer therefore pulled
+each engine's buffers toward the shared unit at the other end of its bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of all 12 lanes (run 13)
+     - centre
+     - pulled toward
+   * - forward input words (``u_fwd.next_word``)
+     - 85, 242
+     - ``u_tx_dispatch``
+   * - forward output words (``u_fwd.out_word``)
+     - 158, 49
+     - ``u_tx_collector``
+   * - inverse input buffers (``u_inv.g_buffer``)
+     - 166, 148
+     - ``u_rx_dispatch``
+   * - inverse packers (``u_inv.g_content``)
+     - 51, 127
+     - ``u_rx_collector``
+
+The SRAM write data registers stay at their macros, but the address
+registers sit with the engine logic that computes them. Lane 0's forward
+and inverse SRAMs stand at x = 9.5 to 17.9 um and x = 53.1 to 69.9 um, both
+from y = 23.8 to 65.8 um. Its write data registers centre at (21, 48) um
+and (49, 52) um, within 4 um of the macros, while its address registers
+centre at (98, 142) um and (159, 115) um. Run 13 therefore does not place
+the SRAM address flops at the pins, as the section Timing margins asks, and
+still meets setup (+16.9 ps at SS).
 
 Clock tree
 ----------

@@ -13,10 +13,14 @@ per cycle in each direction at 1.41 GHz. The block is one flat level,
 
 The picture is A0 of releases 1.0 and 1.1 (run 13, `make final`): the 24 SRAMs
 (outlined) in a 3 x 4 grid of lane tiles on a 193.752 x 271.350 um core,
-placed cells coloured by lane (twelve colours) and by unit (forward top
-table blue, inverse top table purple, TX units orange, RX units green, AXI,
-registers and clocking red), the clock tree yellow, cells added by layout
-grey, and the pins red on the west, east and south edges.
+registers and clock gates coloured by lane (twelve colours) and by unit
+(forward top table blue, inverse top table purple, TX units orange, RX units
+green, AXI slave, registers and table loader red), the clock tree and the
+clock and reset unit yellow, the logic that synthesis renamed and the cells
+added by layout grey, and the pins red on the west, east and south edges.
+Each unit is drawn where the placer left it. The regions of the
+implementation plan (Floorplan) were only its starting places, and the plan
+gives where each unit ended.
 
 ## Release 1.1
 
