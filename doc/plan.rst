@@ -613,6 +613,34 @@ figures are from the own clock check on sign-off's parasitics at SS:
      - 70.6 ps
      - 
 
+Sign-off's report gives a clock skew of 232.7 ps for run 13
+(``clock_skew_ns``, 0.2327, in the release 1.1 sign-off of commit 6065fe7),
+beside the 29.0 ps above. It is not register skew. It is the spread of
+clock arrival over every register clock pin that sign-off's timing lists as
+a clock sink, at SS in ``func`` (``shift`` gives the same). The list holds
+26,178 ``core_clk`` and 95 ``axil_clk`` registers, and among them the
+divider register, which is clocked ahead of the tree on purpose. The
+232.7 ps lies between these two pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin (run 13, SS, sign-off's arrival)
+     - arrival
+   * - ``u_clock_reset.divided$_DFF_P_/CLK``, the divider
+     - 65.8 ps
+   * - ``g_lane[6].u_lane.u_fwd.field_pos[6]$_DFFE_PP_/CLK``, the latest
+       register
+     - 298.5 ps
+
+Without the divider the ``core_clk`` registers run from 269.5 ps
+(``u_top_fwd.g_entry[11].value[2]$_DFF_P_/CLK``) to 298.5 ps, the own
+check's 29.0 ps. The AXI registers (250.8 to 263.8 ps) lie between the
+divider and the latest register, so they do not widen the figure. The
+divider's 70.6 ps in the table above is the late arrival of the same pin. The SRAM clock pins, the clock gates and
+``axil_aclk`` are not in sign-off's list. The skew limit of 60 ps is
+therefore held by the own check, not by sign-off's figure.
+
 The gated sub-trees are balanced only coarsely against each other. On the
 worst setup path of run 13 the launching register, two levels under its
 gate, sees the edge 58 ps later than the capturing register one level
