@@ -192,7 +192,7 @@ check-selftest: place
 flow-ci: place check-design check-floorplan check-selftest
 
 # Continuous integration
-ci: model formal unit function flow-ci early flow-route-ci equivalence
+ci: model formal unit function flow-ci early flow-route-ci equivalence compact-ci
 	@echo "ci: every step passed"
 
 # Reference model tests and the generated cases

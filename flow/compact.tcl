@@ -18,10 +18,21 @@ set region_fences {
 }
 
 # Placement
+# Placement repairs to A0's 100 ps transition limit, and the global route stage to the final 75 ps. Held to
+# 75 ps on placement estimates, the repairs added about 1,900 um2 of buffers and larger flops over A0,
+# whose nets nearly all met 75 ps after routing.
 set place_density 0.72
+set place_max_transition 100
 
 # Clock tree
 set clock_balance 1
+
+# Repair margins
+# The constraints carry B0's 10 ps of hold uncertainty, and sign-off read run 13's hold slack within 0.1 ps
+# of the routed layout's own (7.5 against 7.6 ps), so 2 ps is kept in hand and not A0's 5 for B0.
+set cts_setup_margin 0
+set cts_hold_margin 2
+set route_hold_margin 2
 
 # Targets the floorplan check holds the layout to
 set target_utilization_max 0.704

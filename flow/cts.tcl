@@ -216,23 +216,23 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Clock pins of the worst setup path's two registers
+# Clock pins of the worst setup path between two registers, gating checks aside
 proc worst_pair {} {
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-    set pins {}
-    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
-        set cell [get_cells -of_objects $end]
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-        if {![llength $clock_pin]} {
-            set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $::sram_clock_pin"]
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+        set pins {}
+        foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set cell [get_cells -quiet -of_objects $end]
+            if {![llength $cell] || [string match ICG* [get_property $cell ref_name]]} break
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+            if {![llength $clock_pin]} break
+            lappend pins [lindex $clock_pin 0]
         }
-        if {![llength $clock_pin]} {
-            puts "cts: the worst path ends at [get_full_name $end], which has no clock pin"
-            return ""
+        if {[llength $pins] == 2} {
+            return [list $pins [get_property $path slack]]
         }
-        lappend pins [lindex $clock_pin 0]
     }
-    return [list $pins [get_property $path slack]]
+    puts "cts: no setup path between two registers among the worst 200"
+    return ""
 }
 proc report_pair {label pins} {
     lassign $pins launch capture

@@ -3,8 +3,13 @@
 source flow/load.tcl
 source flow/tiles.tcl
 
+# Take the placement's transition limit
+if {$place_max_transition ne ""} {
+    set_max_transition $place_max_transition [current_design]
+}
+
 # Guide regions: registers and clock gates keep their RTL names, so they start inside their lane tile
-# or band. The placer spreads everything from there, so the regions guide and do not fence.
+# or band. The placer spreads everything from there, so these regions guide and do not fence.
 foreach {region patterns} $region_guides {
     foreach pattern $patterns {
         dict set guide_of $pattern $region

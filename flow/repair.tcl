@@ -2,6 +2,11 @@
 
 source flow/load.tcl
 
+# Take the placement's transition limit
+if {$place_max_transition ne ""} {
+    set_max_transition $place_max_transition [current_design]
+}
+
 # Buffer every data input port
 # repair_design buffers the outputs, and the clock tree takes the clock inputs.
 # Timing repair removes a port buffer that it finds in the way, so each is kept by dont_touch.

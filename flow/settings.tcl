@@ -111,6 +111,8 @@ set guide_passes 6
 set guide_fanout_max 32
 set place_density 0.62
 set place_setup_margin 0.0
+# Transition limit for the placement's repairs, in ps, where it differs from the constraints' limit
+set place_max_transition ""
 set layout_threads 8
 
 # Clock tree
