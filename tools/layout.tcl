@@ -45,8 +45,9 @@ proc repair_routed_design {setup_margin hold_margin} {
         -route_args "-droute_end_iter $::route_iterations"
 }
 
-# Even out the built tree clock by clock within the skew bound, and spend a little skew on the worst paths
+# Even out the built tree clock by clock within the skew bound, and spend a little skew on the paths
+# A round is kept only if the total slack of the failing ends gains.
 set clock_useful_skew 15
 proc balance_clock_tree {} {
-    repair_clock_tree -max_skew $::cts_max_skew -useful_skew $::clock_useful_skew -judge_by worst_slack
+    repair_clock_tree -max_skew $::cts_max_skew -useful_skew $::clock_useful_skew -judge_by total_slack -rounds 3
 }
