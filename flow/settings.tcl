@@ -154,6 +154,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # The lower layers keep more capacity in hand, because the cell pins and the followpin rails crowd them.
 set route_layer_adjustments {M2 0.45 M3 0.30 M4-M7 0.20}
 set route_setup_margin 0
+set output_port_buffer BUFx4_ASAP7_75t_SL
 set route_hold_margin 4
 set route_iterations 64
 # Every threshold flavour has its own implant, so each gets its own fillers.
