@@ -1,7 +1,7 @@
 #!/bin/sh
 # Layout netlist against the RTL
 # Usage: tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR RTL_FILE...
-# Environment: LIBERTY (the slow corner's files), TOP, SCAN_OUT (the scan output port).
+# Environment: LIBERTY (the slow corner's files), TOP, SCAN_OUT (the scan output port), EQCHECK_THREADS (8).
 # Passes only on exit 0 of the checker: 1 is a difference and 2 no answer.
 set -eu
 
@@ -60,7 +60,7 @@ constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'
 budget_wall_s: 1800
-threads: 8
+threads: ${EQCHECK_THREADS:-8}
 YAML
 
 echo "eqcheck: proving $netlist, log $log"
