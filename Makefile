@@ -59,7 +59,7 @@ global_place: floorplan
 
 scan_stitch: global_place
 	@$(STAGE) --name scan_stitch --stamp $(BUILD)/4_scan.stamp --log $(BUILD)/logs/4_scan.log \
-		--inputs $(BUILD)/3_global_place.stamp $(LAYOUT_COMMON) flow/scan_stitch.tcl \
+		--inputs $(BUILD)/3_global_place.stamp $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/spares.tcl \
 		--outputs $(BUILD)/4_scan.odb $(BUILD)/4_scan.def --variables FLOW_SETTINGS -- \
 		$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/3_global_place.odb FLOW_OUTPUT=$(BUILD)/4_scan $(PNR) flow/scan_stitch.tcl
 

@@ -3,17 +3,46 @@
 source flow/load.tcl
 source flow/tiles.tcl
 
+# Insert the spare gate groups where the settings ask for them
+set spare_flops {}
+if {$spare_pitch > 0} {
+    source flow/spares.tcl
+}
+
 # Group the scan flops by the clock net that reaches them, which is their leaf group
 set groups {}
 set total 0
 foreach inst [$block getInsts] {
-    if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+    if {![string match "SDFH*" [[$inst getMaster] getName]] || $inst in $spare_flops} continue
     set clock [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
     dict lappend groups [$clock getName] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
     incr total
 }
 puts "Scan flops: $total in [dict size $groups] leaf groups"
+
+# Put each spare flop beside its nearest scan flop, so that the chains stay balanced
+set beside {}
+foreach spare $spare_flops {
+    lassign [$spare getLocation] spare_x spare_y
+    set spare_x [expr {double($spare_x) / $dbu}]
+    set spare_y [expr {double($spare_y) / $dbu}]
+    set nearest ""
+    dict for {clock flops} $groups {
+        foreach flop $flops {
+            set gap [expr {hypot([lindex $flop 0] - $spare_x, [lindex $flop 1] - $spare_y)}]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest [lindex $flop 2]
+                set nearest_gap $gap
+            }
+        }
+    }
+    dict lappend beside $nearest $spare
+    incr total
+}
+if {[llength $spare_flops]} {
+    puts "Spare flops: [llength $spare_flops] put beside their nearest scan flops"
+}
 
 # Order the groups along a serpentine over the tile rows, by their centres
 set row_pitch [expr {$tile_height / 2}]
@@ -45,7 +74,11 @@ foreach entry $ordered {
     }
     set keyed [lsort -real -index 1 $keyed]
     foreach flop [lsort -integer -index 0 $keyed] {
-        lappend sequence [lindex $flop 2]
+        set inst [lindex $flop 2]
+        lappend sequence $inst
+        if {[dict exists $beside $inst]} {
+            lappend sequence {*}[dict get $beside $inst]
+        }
     }
 }
 
@@ -91,6 +124,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         odb::dbNet_destroy $tie
     }
     puts "Chain $chain: $length flops"
+}
+foreach flop $spare_flops {
+    $flop setDoNotTouch 1
 }
 
 source flow/save.tcl

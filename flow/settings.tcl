@@ -106,6 +106,24 @@ set region_fences {}
 set scan_chain_count 32
 set scan_sync_pattern {*sync*}
 
+# Spares
+# A pitch of 0 inserts none, as in A0. Groups stand at the centres of a grid of about this pitch in um.
+set spare_pitch 0
+set spare_reach 30.0
+set spare_prefix spare
+# Every spare is LVT because a metal-only fix cannot change a cell's threshold flavour, and LVT is the
+# fastest flavour that the Vt mix leaves unrestricted.
+set spare_cells {
+    INVx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AO22x1_ASAP7_75t_L 2
+    BUFx2_ASAP7_75t_L 2
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+
 # Placement
 set guide_passes 6
 set guide_fanout_max 32
