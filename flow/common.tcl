@@ -32,3 +32,15 @@ plain_step balance_clock_tree {} { puts "balance_clock_tree: no balancing step w
 plain_step repair_routed_design {setup_margin hold_margin} {
     puts "repair_routed_design: no repair after the detailed route"
 }
+
+# Spare cells or nets under dont_touch, by a pattern after the spare prefix
+# A step that must wire them anew lifts dont_touch around itself, because the tools leave such objects out.
+proc spare_objects {kind pattern} {
+    set found {}
+    foreach object [[ord::get_db_block] get$kind] {
+        if {[$object isDoNotTouch] && [string match $::spare_prefix$pattern [$object getName]]} {
+            lappend found $object
+        }
+    }
+    return $found
+}

@@ -33,8 +33,16 @@ set root_net [$divider_clock getNet]
 $divider_clock disconnect
 
 # Build the tree
+# The tree builder passes by a clock net under dont_touch, so the spare gates' nets are let go meanwhile.
+set spare_clocks [spare_objects Nets _*_clock]
+foreach net $spare_clocks {
+    $net setDoNotTouch 0
+}
 build_clock_tree -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_sink_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr
+foreach net $spare_clocks {
+    $net setDoNotTouch 1
+}
 
 # Time with the built tree
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.

@@ -10,7 +10,15 @@ if {$place_max_transition ne ""} {
 # Buffer every data input port
 # repair_design buffers the outputs, and the clock tree takes the clock inputs.
 # Timing repair removes a port buffer that it finds in the way, so each is kept by dont_touch.
+# The spare flops and clock gates on scan_en would keep it from its buffer, so they are let go meanwhile.
+set spares [spare_objects Insts _*]
+foreach inst $spares {
+    $inst setDoNotTouch 0
+}
 buffer_ports -inputs
+foreach inst $spares {
+    $inst setDoNotTouch 1
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
