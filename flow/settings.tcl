@@ -188,6 +188,9 @@ set target_halo_min_x 2.0
 set target_halo_min_y 2.0
 set target_region_utilization_max 0.80
 set target_scan_chain_spread 0.10
+# The clock check holds each spare flop to its tile's mean within half the skew limit, which still tells
+# a spare flop at the lane registers' gate depth from one a gate level (60 to 75 ps) early.
+set target_spare_clock_offset_max 30.0
 
 # Add the settings of the layout tool's own commands
 if {[info exists ::env(FLOW_TOOL_SETUP)] && $::env(FLOW_TOOL_SETUP) ne ""} {

@@ -34,6 +34,10 @@ expect_fail() {
 # Clock tree check on the placed layout, whose clocks are still ideal
 expect_fail clock_ideal env CHECK_DEF="$placed" "$openroad" -no_init -exit scripts/clock_check.tcl
 
+# Clock tree check with spares on and a spare flop limit of 0.1 ps, which a layout without spares fails too
+expect_fail spare_clock_tight env FLOW_SETTINGS=tests/cases/checks/spare_clock_tight.tcl CHECK_DEF="$layout" \
+  "$openroad" -no_init -exit scripts/clock_check.tcl
+
 # Vt mix of a layout copy in which every RVT cell became SLVT and every rebuffer a hold buffer
 damaged=$out/vt_damaged.def
 sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' -e 's/^\( *- \)rebuffer/\1hold/' "$layout" > "$damaged"

@@ -96,13 +96,15 @@ if {$spef ne "" || [$clock_net getWire] ne "NULL"} {
         fail "no parasitic annotation report"
     }
 
-    # Outputs that drive nothing have no wire, so only drivers with a load count
+    # Outputs that drive nothing have no wire, so only drivers with a load count. The spare gates' outputs
+    # have no net at all. A pin that cannot be found counts as loaded.
     set loaded 0
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} continue
         set inst [$block findInst $inst_name]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$iterm ne "NULL" && $net eq "NULL"} continue
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr loaded
         }
@@ -111,6 +113,15 @@ if {$spef ne "" || [$clock_net getWire] ne "NULL"} {
         fail "$loaded drivers with a load have no parasitics"
     }
     puts "clock_check: $unannotated drivers without parasitics, $loaded of them with a load"
+}
+
+# Let the spare clock gates' enables float, in memory only
+# Static timing takes the output of a gate whose enable is tied high (with scan_en held low) for a
+# constant and drops the clock behind it. The clock arc's delay does not depend on the enable.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        [$inst findITerm ENA] disconnect
+    }
 }
 
 # Constraints of the built tree
@@ -301,6 +312,66 @@ if {[llength $core_macros]} {
 }
 result [expr {$tile_skew_worst <= $skew_max}] tile_skew \
     [format "worst tile %.1f ps (at most %.0f)" $tile_skew_worst $skew_max]
+
+# Spare flops against the mean of their tile's other registers
+# Each spare flop belongs to the nearest tile, as the flow gives out the spare groups.
+set spare_registers {}
+set lane_registers {}
+foreach entry $core_registers {
+    if {[string match ${spare_prefix}_* [lindex $entry 0]]} {
+        lappend spare_registers $entry
+    } else {
+        lappend lane_registers $entry
+    }
+}
+figure spare_flops [llength $spare_registers]
+proc box_gap {entry box} {
+    global dbu
+    set x [expr {double([lindex $entry 4]) / $dbu}]
+    set y [expr {double([lindex $entry 5]) / $dbu}]
+    lassign $box x0 y0 x1 y1
+    expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}
+}
+set spare_offsets {}
+foreach entry $spare_registers {
+    set tile 0
+    for {set lane 1} {$lane < $tile_columns * $tile_rows} {incr lane} {
+        if {[box_gap $entry $tile_box($lane)] < [box_gap $entry $tile_box($tile)]} {
+            set tile $lane
+        }
+    }
+    if {![info exists tile_mean($tile)]} {
+        set members {}
+        foreach lane_entry $lane_registers {
+            if {[within $lane_entry $tile_box($tile)]} {
+                lappend members $lane_entry
+            }
+        }
+        if {![llength $members]} {
+            fail "tile $tile holds no registers to set its spare flops against"
+        }
+        set tile_mean($tile) [mean [middles $members]]
+    }
+    dict lappend spare_offsets $tile [expr {[lindex [middles [list $entry]] 0] - $tile_mean($tile)}]
+}
+if {[llength $spare_registers]} {
+    set spare_worst 0.0
+    dict for {tile offsets} [lsort -stride 2 -integer -index 0 $spare_offsets] {
+        set least [tcl::mathfunc::min {*}$offsets]
+        set most [tcl::mathfunc::max {*}$offsets]
+        set spare_worst [expr {max($spare_worst, abs($least), abs($most))}]
+        puts [format "clock_check: tile %-2d %2d spare flops, %+6.1f to %+6.1f ps from the tile's mean of %.1f ps" \
+            $tile [llength $offsets] $least $most $tile_mean($tile)]
+    }
+    figure spare_clock_offset_max_ps $spare_worst
+    result [expr {$spare_worst <= $target_spare_clock_offset_max}] spare_clock \
+        [format "%d spare flops, the farthest %.1f ps from its tile's mean (at most %.1f)" \
+            [llength $spare_registers] $spare_worst $target_spare_clock_offset_max]
+} elseif {$spare_pitch > 0} {
+    result 0 spare_clock "no spare flops, although the settings place spares"
+} else {
+    result 1 spare_clock "not applicable, the settings place no spares and the layout has none"
+}
 
 # Transition at every clock pin: registers, SRAMs and clock gates
 set slews [concat $core_registers $core_macros $axil_registers]
