@@ -134,7 +134,8 @@ for {set group 0} {$group < [llength $groups]} {incr group} {
 
 # Give each tile one always-on gate, in the group nearest the middle of the tile's groups
 # The gate copies the master of the lane's own gates and hangs on the net that clocks them, so the spare
-# flops sit one gate deep like most lane registers.
+# flops sit one gate deep like most lane registers. A gate in every group made four times as many new
+# sinks for the tree builder, which then built the whole core tree later.
 set gate_host {}
 dict for {lane members} $tile_groups {
     if {![dict exists $lane_gates $lane]} {
