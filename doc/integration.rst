@@ -160,3 +160,84 @@ The block's static IR drop is at most 3% of the supply on each rail. Sign-off
 computes it with the current of the whole 172.2 mW, SRAM allowance included,
 and finds 2.23% on VSS (14.1 mV) and 2.20% on VDD (13.8 mV) for run 13. The
 DSP's grid adds its own drop to this share, so budget the two together.
+
+Spare gates
+-----------
+
+A layout can carry groups of spare gates, so that a later fix can be made
+in the metal layers alone. A0 and B0 carry none. A configuration turns
+them on with a grid pitch in the Spares settings of the flow
+(``spare_pitch``, 0 in A0). The groups are then placed after global
+placement, one at the centre of each cell of a grid over the whole core,
+in the nearest row clear of the macros and their halos. Every point of the
+core beside the macros must lie within 30 um of a group
+(``spare_reach``), or the scan stitching stage stops. The list of groups,
+with their places before detailed placement and their tiles, is the
+spares report, ``reports/spares.txt`` in the build folder of the layout.
+Detailed placement moves the cells a little, so take exact places from the
+final DEF.
+
+Each group holds these cells, all LVT because a fix in the metal layers
+cannot change a threshold flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - instances
+     - connections
+   * - 1 TIELOx1
+     - ``spare_G_tie_low``
+     - drives net ``spare_G_low``
+   * - 2 INVx2, 2 NAND2x1, 2 NOR2x1, 2 AO22x1, 2 BUFx2
+     - ``spare_G_inv_0`` to ``spare_G_buf_1``
+     - every input on ``spare_G_low``, outputs open
+   * - 1 SDFHx1
+     - ``spare_G_flop``
+     - D on ``spare_G_low``, SE on ``scan_en``, on a scan chain, clock
+       from the tile's always-on gate
+
+G is the group number. In each lane tile, one group also holds an
+always-on clock gate (``spare_G_clock_gate``, the ICGx2 of the clock gate
+wrapper) with its enable tied high by a TIEHIx1 (``spare_G_tie_high``,
+net ``spare_G_enable``) and its test enable on ``scan_en``, as the RTL's
+gates have it. The gate takes the clock net of the lane's own gates, and
+its output ``spare_G_clock`` clocks the spare flops of every group that
+belongs to the tile. A group belongs to the nearest tile, so the groups in
+the bands share the gate of the tile beside them. Most lane registers sit
+behind one clock gate, so the spare flops see the clock at the same depth,
+and the clock check holds each of them within 30 ps of its tile's mean
+arrival. One gate for each group instead of each tile made four times as
+many new sinks, and the tree builder then built the whole core tree later.
+
+Every spare cell and net is marked dont_touch in the database, so repair
+and the tree builder keep them. The flow lifts the mark only while
+``scan_en`` gets its port buffer and while the clock tree is built.
+
+Each spare flop is stitched into the chain beside its nearest scan flop,
+before the chains are cut, so the 32 chains stay balanced and the scan
+shift check runs through the spares. In the functional mode the spare
+flops capture 0 and drive only the next scan input, and the proof of the
+final netlist against the RTL passes with them in place.
+
+A fix that uses the spares changes the wires on M2 to M7, where the router
+lays the signal nets, and the vias V1 to V6. The cells, their M1 pins and
+the supply layers M8 and M9 stay as they are.
+
+* To use a gate, take the inputs that you need off ``spare_G_low``, wire
+  them to the new signals and wire the output to its loads. Inputs left on
+  ``spare_G_low`` are held low, so an AO22 with one pair left there is an
+  AND2. A group has no tie-high cell of its own except beside the clock
+  gate, so make a high input from a spare inverter on ``spare_G_low``.
+* To use the spare flop, keep it on its chain. Move D from ``spare_G_low``
+  to the new logic and wire the new loads to QN, which already drives the
+  next flop's scan input. QN is inverted, so add a spare inverter where
+  the loads need the true value. The chain keeps its length and
+  polarity, and only the captured value changes in the scan patterns.
+* To take the spare flop off its chain, wire the net that feeds its SI
+  straight to the next flop's SI and move its own SI to ``spare_G_low``.
+  That chain is then one flop shorter and inverts once less, so its scan
+  patterns must be made again.
+* Leave the always-on gate enabled. It clocks every spare flop of its
+  tile, so its enable can only be wired to a function that all of those
+  flops share.
