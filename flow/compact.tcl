@@ -24,6 +24,10 @@ set region_fences {
 set place_density 0.72
 set place_max_transition 100
 
+# Spares
+# A 32 um grid gives 6 x 8 groups, so that every point of the core is within about 25 um of one.
+set spare_pitch 32.0
+
 # Clock tree
 set clock_balance 1
 
