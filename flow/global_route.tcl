@@ -21,15 +21,19 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 
-# Give each output port that shares its net with inner loads a buffer of its own
-# Setup repair can rebuild an output's logic and leave the port on a net with inner loads.
+# Give each output port that logic drives a buffer of its own
+# Setup repair can rebuild an output's logic and leave the port on a logic gate's net with inner loads.
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set port_master [[ord::get_db] findMaster $output_port_buffer]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[llength [$net getITerms]] < 2} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver eq "" || [regexp {^(BUF|INV)} [$driver getName]]} continue
     set name [$bterm getName]
     set buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
     set box [$bterm getBBox]
@@ -42,7 +46,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $port_net
     $bterm connect $port_net
     $buffer setDoNotTouch 1
-    puts "Output $name shared its net with inner loads and now has a buffer of its own"
+    puts "Output $name was driven by [$driver getName] and now has a buffer of its own"
 }
 global_connect
 detailed_placement
