@@ -282,6 +282,13 @@ check-b0:
 			$(OPENROAD) -no_init -exit scripts/b0_trial.tcl || status=1; \
 	done; exit $$status
 
+# Clock arrival gap between the inverse engines' field registers and their position registers, the pair of
+# run 13's worst setup path, per lane (a report, not a check)
+.PHONY: pair-skew
+pair-skew:
+	@$(CHECK_RUN) pair_skew $(CHECK_OUT)/pair_skew.log $(CHECK_ENV) CHECK_SPEF=$(call check_spef,SS) \
+		$(OPENROAD) -no_init -exit scripts/pair_skew.tcl
+
 # Each check must fail on its bad input
 check-bad-inputs:
 	CHECKS=$(CHECKS) PLACED_DEF=$(PLACED).def CHECK_LAYOUT=$(CHECK_LAYOUT) NETLIST=$(NETLIST) \

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 result [expr {$utilization <= $target_utilization_max}] utilization \
-    [format "%.1f%% of %.0f um2 for %d cells and %d macros (limit %.0f%%)" \
+    [format "%.1f%% of %.0f um2 for %d cells and %d macros (limit %.1f%%)" \
     [expr {100 * $utilization}] $core_area $cells [llength $macros] [expr {100 * $target_utilization_max}]]
 
 # Macros: kinds, orientation, grid, inside the core, no overlap
