@@ -120,10 +120,12 @@ final: route
 
 # Worst setup endpoints of the final layout at SS, on sign-off's parasitics
 PATHS_SPEF ?= build/signoff/full/parasitics/SS.spef
+# Paths from these registers alone, if given
+PATHS_FROM ?=
 .PHONY: paths
 paths:
 	@mkdir -p $(BUILD)/reports
-	@CHECK_DEF=$(FINAL)/$(DESIGN).def CHECK_SPEF=$(PATHS_SPEF) CHECK_REPORT=$(BUILD)/reports/worst_paths.txt \
+	@CHECK_DEF=$(FINAL)/$(DESIGN).def CHECK_SPEF=$(PATHS_SPEF) CHECK_REPORT=$(BUILD)/reports/worst_paths.txt CHECK_FROM='$(PATHS_FROM)' \
 		$(OPENROAD) -no_init -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths.log 2>&1 || \
 		{ tail -5 $(BUILD)/logs/worst_paths.log; exit 1; }
 	@grep -E "^worst" $(BUILD)/logs/worst_paths.log

@@ -38,8 +38,17 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Report the worst endpoints, one path each
+# Report the worst endpoints, one path each, or those of paths from the registers that CHECK_FROM names
+set from {}
+if {[info exists ::env(CHECK_FROM)] && $::env(CHECK_FROM) ne ""} {
+    set from_cells [get_cells -quiet $::env(CHECK_FROM)]
+    if {![llength $from_cells]} {
+        fail "no cell matches $::env(CHECK_FROM)"
+    }
+    set from [list -from $from_cells]
+    puts "worst_paths: only paths from $::env(CHECK_FROM)"
+}
 puts "worst_paths: writing the $count worst setup endpoints to $::env(CHECK_REPORT)"
-report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+report_checks -path_delay max {*}$from -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(CHECK_REPORT)
 report_worst_slack -max -digits 1
