@@ -208,11 +208,18 @@ the bands share the gate of the tile beside them. Most lane registers sit
 behind one clock gate, so the spare flops see the clock at the same depth,
 and the clock check holds each of them within 30 ps of its tile's mean
 arrival. One gate for each group instead of each tile made four times as
-many new sinks, and the tree builder then built the whole core tree later.
+many new sinks, and the tree builder then delayed the whole core tree
+further.
 
-Every spare cell and net is marked dont_touch in the database, so repair
-and the tree builder keep them. The flow lifts the mark only while
+Every spare cell and net is marked dont_touch in the layout database (the
+DEF does not carry the mark), so repair and the tree builder keep them. The flow lifts the mark only while
 ``scan_en`` gets its port buffer and while the clock tree is built.
+
+OpenROAD's timer takes the output of a clock gate whose enable is tied
+high for a constant, and so finds the spare flops unclocked. The
+project's layout and clock checks let the spare gates' enables float in
+memory for that reason. If you time the block flat with that timer, do
+the same or leave the spare flops out.
 
 Each spare flop is stitched into the chain beside its nearest scan flop,
 before the chains are cut, so the 32 chains stay balanced and the scan
