@@ -84,13 +84,15 @@ if {$spef ne "" || [$clock_net getWire] ne "NULL"} {
         fail "no parasitic annotation report"
     }
 
-    # Outputs that drive nothing have no wire, so only drivers with a load count
+    # Outputs that drive nothing have no wire, so only drivers with a load count. The spare gates' outputs
+    # have no net at all. A pin that cannot be found counts as loaded.
     set loaded 0
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} continue
         set inst [$block findInst $inst_name]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$iterm ne "NULL" && $net eq "NULL"} continue
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr loaded
         }
