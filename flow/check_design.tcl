@@ -10,6 +10,17 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FLOW_DEF)
 set block [ord::get_db_block]
+
+# Let the spare clock gates' enables float, in memory only
+# The open timer takes the output of a gate whose enable is tied high for a constant and drops the clock
+# behind it, which leaves the spare flops unclocked and the scan inputs that they feed unconstrained.
+set open_enables {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        [$inst findITerm ENA] disconnect
+        dict set open_enables [$inst getName]/ENA 1
+    }
+}
 read_sdc $::env(FLOW_SDC)
 
 # Apply a damaged case on top of the layout
@@ -44,7 +55,7 @@ proc bounded {name} {
     return 0
 }
 
-# Unconstrained endpoints, apart from the forwarded clock's own port
+# Unconstrained endpoints, apart from the forwarded clock's own port and the spare gates' open enables
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -58,7 +69,7 @@ foreach line [split $report \n] {
     if {[regexp {unconstrained endpoint} $line]} {
         set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)} $line -> endpoint]} {
-        if {![dict exists $clock_ports $endpoint] && ![bounded $endpoint]} {
+        if {![dict exists $clock_ports $endpoint] && ![dict exists $open_enables $endpoint] && ![bounded $endpoint]} {
             lappend open $endpoint
         }
     } else {

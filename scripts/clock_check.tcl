@@ -116,8 +116,8 @@ if {$spef ne "" || [$clock_net getWire] ne "NULL"} {
 }
 
 # Let the spare clock gates' enables float, in memory only
-# Static timing takes the output of a gate whose enable is tied high (with scan_en held low) for a
-# constant and drops the clock behind it. The clock arc's delay does not depend on the enable.
+# The open timer takes the output of a gate whose enable is tied high for a constant and drops the clock
+# behind it. The clock arc's delay does not depend on the enable.
 foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
         [$inst findITerm ENA] disconnect
