@@ -195,3 +195,68 @@ Second review
      - The core reset clears ``run``; the AXI reset and the soft reset keep
        it.
      - bench ``resets`` and ``control``
+
+Compact derivative review
+-------------------------
+
+The plan's section on the compact derivative was reviewed on the same
+basis before its layout. Runs are those of record r11, on the derivative's
+final configuration (run C10) unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With A0's bands (south 15 um, west 7 um, east 4 um, centre 24 um)
+       and 2 um halos all round, a tile of 56.3 x 53.3 um has about
+       1,660 um2 of free sites for about 1,300 um2 of lane cells (78%),
+       while the bands sit far lower.
+     - high
+     - The bands are sized from A0's measured cell area per region (south
+       9 um, centre 20 um), the freed height goes to the tiles (56.345 x
+       55.795 um), and the SRAM halos are 1 um on the north and south
+       sides.
+     - ``make check-regions`` on the first placement of run C10: tiles
+       62.9% to 70.0% of about 1,820 um2 of free sites, south band 55.5%,
+       west 47.9%, east 32.1%, centre 55.0%. As in A0 the placer spreads
+       each lane, so 688 to 1,022 um2 of a lane's cells lie outside its
+       own tile, about as much as other lanes' cells inside it
+   * - D2
+     - Release 1.1 has the forward top table at the southwest corner and
+       the inverse one at the northeast corner, where no band reaches. In
+       the smaller outline the inverse table (about 830 um2 of flops)
+       would fill tile (2,3) to about 128%.
+     - medium
+     - Both top tables are held to the centre band as a placement region
+       that their cells must stay in.
+     - the layout picture (both tables in the centre band); the centre band
+       at 55.0% at the first placement; ``make compact-paths
+       PATHS_FROM='u_top_*.u_arbiter.*'`` on sign-off's parasitics at SS:
+       the arbiters' worst paths to lanes 4, 7 and 11 at +38.0 to +40.9 ps
+   * - D3
+     - Spare flops left free and off the scan chains fail the scan check,
+       and on the ungated net they are clocked 60 to 75 ps ahead of the
+       gated lane flops that a fix would pair them with.
+     - medium
+     - Spare flops have D tied, are stitched into the chain beside their
+       nearest scan flop, and are clocked through an always-on gate per
+       tile at the lane flops' gate depth.
+     - own scan shift: 32 of 32 chains shift with the 48 spare flops on
+       them; own clock check on sign-off's parasitics at SS: the farthest
+       spare flop 12.5 ps from its tile's mean arrival (at most 30 ps)
+   * - D4
+     - The outline must sit on whole sites and rows and under the locked
+       die area.
+     - low
+     - The core is 180.036 x 252.18 um (3,334 sites, 934 rows) in a die
+       of 184.356 x 256.5 um (47,287 um2), and the floorplan check reads
+       70.4% as the derivative's utilization limit.
+     - sign-off placement: die 47,287 um2, core 45,401 um2 (goal at most
+       47,400 um2, met). The floorplan check passes every item but
+       utilization, which is 72.1% after routing and is open (record r11)

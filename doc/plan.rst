@@ -671,3 +671,142 @@ first routed A0 database counts the endpoints that fail hold at 10 ps and
 the nets over 75 ps, and the A0 flow's repair margins are set from that
 count so that the B0 script stays inside 3% while A0 keeps its hold buffers
 under 7% of the cell area.
+
+Compact derivative
+------------------
+
+The compact derivative ``arete_dm_compact`` is the frozen RTL at 12 lanes
+laid out again for a cost-down DSP whose slice must take about 13% less
+area. It is a tape-out of its own, so it meets B0's limits (10 ps of hold
+uncertainty, 75 ps on data nets, 60 ps on clock nets) from its first
+layout rather than by ECO, and it carries spare gates so that a later fix
+can be made in metal alone. Every other target stands: 1.41 GHz, the port
+budgets, insertion delay and skew, the Vt mix, hold buffers, IR drop,
+latency and throughput. Its constraints are B0's, made from A0's by the
+same patch, and its flow is A0's with a settings file of its own
+(``flow/compact.tcl``) in its own build folder.
+
+Outline
+~~~~~~~
+
+The outline holds release 1.1's placed area and the spares at about 70.4%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 12 x ``fakeram7_256x32`` and 12 x ``fakeram_256x64``
+     - 12,640
+   * - standard cells of run 13 (115,462 instances)
+     - 18,964
+   * - taps
+     - 256
+   * - spare gate groups, about 0.5% of the instances
+     - about 100
+   * - total, at 70.4%
+     - core of 45,401
+
+The core is 180.036 x 252.18 um, which is 3,334 sites by 934 rows at
+1.40:1 with the long side north-south, and the die adds the 2.16 um margin
+to 184.356 x 256.5 um (47,287 um2, under the 47,400 um2 goal). The pins
+keep their edges and order, and the clock pin stays at the southwest
+corner. The floorplan check reads 70.4% as the derivative's utilization
+limit.
+
+Bands, tiles and halos
+~~~~~~~~~~~~~~~~~~~~~~
+
+In run 13 the bands held far less than the tiles, measured by
+``make check-regions`` on the final DEF (cells by their centre, over the
+free sites of each region):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (run 13)
+     - free sites (um2)
+     - cells (um2)
+     - utilization
+   * - south band, 15 um
+     - 2,906
+     - 959
+     - 33.0%
+   * - west band, 7 um
+     - 1,479
+     - 532
+     - 35.9%
+   * - east band, 4 um
+     - 696
+     - 117
+     - 16.9%
+   * - centre band, 24 um
+     - 4,386
+     - 2,496
+     - 56.9%
+   * - lane tiles
+     - 2,167 each
+     - 802 to 1,399
+     - 37.0% to 64.6%
+
+The south band's 959 um2 fit in 9 um (about 1,620 um2 of sites, 59%), and
+the centre band's 20 um (about 3,380 um2) hold the two top tables, whose
+registers and logic come to about 1,780 um2. The west and east bands keep 7
+and 4 um because they carry the pins. The 10 um freed go to the tiles,
+which become 56.345 x 55.795 um. The halos are 1 um on the SRAMs' north and
+south sides and stay 2 um to the east and west, where one side faces the
+pin channel and the other the next tile's SRAM, back to back with no sites
+between. Each tile then has about 1,820 um2 of free sites. The channel
+between facing pin edges is 30.5 to 31.0 um (at least 20 um).
+
+Release 1.1 left its forward top table at the southwest corner and its
+inverse top table at the northeast corner, where no band reaches. In the
+smaller outline the inverse table alone would fill a corner tile to about
+128%, so both tables are held to the centre band as a placement region
+that their cells must stay in. Other cells may share the band.
+
+Clock and hold
+~~~~~~~~~~~~~~
+
+The clock structure is A0's as built: the tree builder's tree, the SRAM
+clock buffers, the divider fed from the corner and the forwarded AXI clock
+delayed to the AXI registers. One step is added after the tree: the tree
+is evened out clock by clock within its skew bound, with up to 15 ps spent
+on paths, and a round is kept only if the total slack of the failing ends
+gains. The stage reports the clock pins of its worst register-to-register
+path before and after the step, and ``make pair-skew`` reports, per lane,
+the gap between the inverse engine's field registers (launch, two levels
+under the field gate) and its position registers (capture, one level under
+the word gate), which cost run 13's worst path 58 ps. The limits are A0's:
+insertion at most 380 ps (450 ps through the divider), skew at most 60 ps
+and clock transition at most 60 ps.
+
+Hold is repaired against B0's 10 ps of uncertainty from the first tree.
+Run 13's sign-off read hold within 0.1 ps of the routed layout's own
+estimate, so the repairs keep 2 ps in hand instead of A0's 5 ps for B0.
+
+Placement repairs hold the data nets to A0's 100 ps, and the global route
+stage to the final 75 ps. Held to 75 ps on placement estimates, the repairs
+placed about 1,900 um2 more than A0 (72% at the first placement), while
+A0's own nets had nearly all met 75 ps after routing (B0 changed 40 cells).
+
+Power
+~~~~~
+
+The power grid keeps A0's layers and pitches on the smaller outline. The
+block draws A0's power, so scaling A0's 2.23% by the current per strap
+gives about 2.4%. Sign-off's IR check judges it on the routed layout.
+
+Spares
+~~~~~~
+
+Groups of spare gates are placed at scan stitching, after global
+placement, on a 32 um grid (6 by 8 groups), so that every point of the
+core beside the macros is within 30 um of one. Each holds two each of
+``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1`` and ``BUFx2`` (LVT, inputs
+tied low), a tie cell and one ``SDFHx1`` with D tied. The 48 spare flops
+are stitched into the chain beside their nearest scan flop and clocked
+through one always-on clock gate per tile, driven from the clock net that
+feeds the tile's lane gates, so that they sit at the lane flops' gate
+depth. In all the spares are about 600 instances, about 0.5% of the
+block. The integration notes (Spare gates) say how a fix uses them.
