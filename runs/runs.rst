@@ -33,4 +33,11 @@ run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   over
 B0    71c33d5, ECO of 13   release 1.0     +16.9     0.0        +2.5        0         0      31,888     r08_b0_eco.rst, r09
 13    6065fe7              release 1.1     +16.9     0.0        +7.5        0         0      31,886     r10_release_1_1.rst
 B0    6065fe7, ECO of 13   release 1.1     +16.9     0.0        +2.5        0         0      31,888     r10_release_1_1.rst
+C4    26f6c07              sign-off        +16.5     0.0        +5.7        0         0      32,616     r11_compact_derivative.rst
+C10   89028d1              sign-off        +18.5     0.0        +6.2        0         0      32,717     r11_compact_derivative.rst
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
+
+Runs C1 to C10 are the compact derivative's, on its own core of 180.036 x
+252.18 um in a die of 184.356 x 256.5 um, with B0's 10 ps of hold
+uncertainty in every run. The table lists its two sign-off runs, and
+record r11 lists all ten.

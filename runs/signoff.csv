@@ -35,3 +35,21 @@ arete_dm-b0,setup_slack_ns,0.016904
 arete_dm-b0,synth_cells,85027
 arete_dm-b0,timed_endpoints,110136
 arete_dm-b0,wire_length_um,983718
+arete_dm_compact,bench_rx_amplitudes_per_cycle,38.4
+arete_dm_compact,bench_rx_latency_cycles,30
+arete_dm_compact,bench_tx_amplitudes_per_cycle,38.4
+arete_dm_compact,bench_tx_latency_cycles,30
+arete_dm_compact,cell_area_um2,19811.5
+arete_dm_compact,core_area_um2,45401.5
+arete_dm_compact,die_area_um2,47287.3
+arete_dm_compact,excepted_endpoints,18
+arete_dm_compact,exceptions,10
+arete_dm_compact,hold_slack_ns,0.006181
+arete_dm_compact,max_delays_ns,2.709
+arete_dm_compact,multicycles,3
+arete_dm_compact,period_ns,0.709
+arete_dm_compact,power_mw,173.473
+arete_dm_compact,setup_slack_ns,0.018453
+arete_dm_compact,synth_cells,85027
+arete_dm_compact,timed_endpoints,110232
+arete_dm_compact,wire_length_um,1.05031e+06
