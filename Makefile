@@ -135,8 +135,8 @@ paths:
 # corner, and the constraints of each mode, in one folder per revision with a list of the files
 HANDOFF := build/handoff
 HANDOFF_ENV = HANDOFF_PNR="$(PNR)" HANDOFF_TOP=$(DESIGN)
-.PHONY: views views-a0 views-b0
-views: views-a0 views-b0
+.PHONY: views views-a0 views-b0 views-compact
+views: views-a0 views-b0 views-compact
 
 views-a0: final
 	@$(HANDOFF_ENV) flow/handoff.sh A0 $(ROUTED).odb $(FINAL) $(SIGNOFF_OUT)/parasitics $(HANDOFF)/A0 \
@@ -145,6 +145,11 @@ views-a0: final
 views-b0: eco
 	@$(HANDOFF_ENV) HANDOFF_NAME=$(ECO_NAME) flow/handoff.sh B0 $(ECO_DIR)/9_eco.odb $(ECO_DIR)/final \
 		$(B0_SIGNOFF_OUT)/parasitics $(HANDOFF)/B0 $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc
+
+views-compact: $(ECO_SDC)
+	@$(MAKE) --no-print-directory compact-final
+	@$(HANDOFF_ENV) flow/handoff.sh compact $(COMPACT_BUILD)/8_route.odb $(COMPACT_BUILD)/final \
+		$(COMPACT_SIGNOFF_OUT)/parasitics $(HANDOFF)/compact $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc
 
 # Continuous integration through the detailed route
 flow-route-ci: route

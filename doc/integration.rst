@@ -30,7 +30,11 @@ signoff`` has run. Each folder lists its files with their SHA-256 in
    * - constraints of each mode, written out on the layout
      - ``sdc/func.sdc``, ``sdc/shift.sdc``
 
-The cell is ``arete_dm`` in both revisions. Sign-off extracts one set of
+The compact derivative is a layout of its own in a die of 184.356 x
+256.5 um, with B0's constraints. ``make views-compact`` writes the same
+files for it into ``build/handoff/compact`` after ``make signoff-compact``.
+
+The cell is ``arete_dm`` in every revision. Sign-off extracts one set of
 parasitics and times it at each corner, so the two SPEF files of a
 revision are the same. Each timing model is written in a session with only
 its own corner loaded and timed on sign-off's parasitics, so the fast model
@@ -47,8 +51,8 @@ The views leave out some things that you must allow for:
 * The SRAMs have a typical view only, so arcs through them are estimates.
 * The written constraints hold every port budget against a reference
   register of this layout. Each mode's source constraints under
-  ``constraints/`` (A0) or ``build/eco/constraints`` (B0) are the
-  originals.
+  ``constraints/`` (A0) or ``build/eco/constraints`` (B0 and the
+  derivative) are the originals.
 * The shift mode has no timing model; time scan shift from the shift
   constraints and the netlist.
 

@@ -51,39 +51,58 @@ plan (Floorplan): a core of 193.752 x 271.350 um (1.40:1) in a die of
 198.072 x 275.670 um. `rtl/` last changed in 0d5ab18. A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
+## Compact derivative
+
+The compact derivative `arete_dm_compact` is the same RTL laid out again
+for a cost-down DSP, in a die of 184.356 x 256.5 um (47,287 um2, 13.4% less
+than A0's 54,602.5 um2), under B0's limits from its first layout and with
+48 groups of spare gates (implementation plan, Compact derivative). Its
+layout C10 (flow of commit 89028d1, record r11) is signed off:
+**SIGNOFF PASS** `arete_dm_compact`, 28 checks passed, recorded in
+`runs/signoff.csv` from commit 9758371. Every own check passes except
+utilization, which is 72.1% after routing against the derivative's own
+limit of 70.4% (below, open). It is not yet released: release 1.2 needs
+one `make signoff` of A0, B0 and the derivative from a clean checkout,
+which has not been run. A0 and B0 still build with release 1.1's layouts
+(final DEFs 7205aa95... and e367b4f2..., rebuilt on 89028d1).
+
 ## Targets and results
 
-Figures come from the release 1.1 run (commit 6065fe7, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone) unless the last column names
-another source. Release 1.0's run gave the same figures, and `runs/`
+Figures of A0 and B0 come from the release 1.1 run (commit 6065fe7, `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone) unless the last column
+names another source. The derivative's come from the sign-off of its
+layout C10 with `--record` and its own checks on sign-off's parasitics
+(commit 9758371, record r11). Release 1.0's run gave the same figures, and `runs/`
 describes every run. Sign-off figures are from `signoff run` at SS with OCV (hold also at FF). B0 has A0's RTL, so
 the function figures are the same for both.
 
-| target | limit | A0 (run 13) | B0 (ECO of run 13) | source |
-|---|---|---|---|---|
-| TX and RX throughput | at least 38.4 amplitudes/cycle | 38.40, 38.40 | same RTL | sign-off bench, workload run |
-| TX and RX latency | at most 30 cycles | 30, 30 | same RTL | sign-off bench, latency run |
-| line and branch coverage | at least 90% | 97.3%, 94.4% | same RTL | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30), 85% (17 of 20) | 87% (26 of 30), 85% (17 of 20) | sign-off mutants |
-| setup at 709 ps, SS, OCV, 21 ps | WNS at least 0 | +16.9 ps (shift +1.97 ns) | +16.9 ps (shift +1.97 ns) | sign-off slack |
-| hold, all corners | WNS at least 0 at 5 ps (A0), 10 ps (B0) | +7.5 ps at FF | +2.5 ps at FF, at 10 ps | sign-off slack |
-| data transition | 100 ps (A0), 75 ps (B0) | passed | passed at 75 ps | sign-off electrical |
-| router DRC, LVS, DRC deck | 0, match, no class beyond a stock block's | 0, passed, passed (112 of 560 windows) | 0, passed, passed (112 of 560 windows) | sign-off routing, lvs, drc |
-| static IR drop | at most 3% | 2.23% | 2.23% | sign-off ir; SRAM power estimated |
-| power, workload at SS | reported | 172.2 mW | 172.2 mW | sign-off power; SRAM power estimated |
-| die area | at most 54,603 um2 | 54,602.5 um2 | 54,602.5 um2 | sign-off placement |
-| insertion delay | 380 ps (450 through the divider) | 320.5 ps core, 284.9 ps AXI | 320.5 ps core, 284.9 ps AXI | own clock check |
-| clock skew | 60 ps | 29.0 ps core, 13.1 ps AXI | 29.0 ps core, 13.1 ps AXI | own clock check |
-| clock transition | 60 ps | 51.7 ps | 51.7 ps | own clock check |
-| AXI clock offset from the core mean | 30 ps | -25.2 ps registers, -14.6 ps `axil_aclk` | -25.2 ps, -14.6 ps | own clock check |
-| SLVT share | at most 35% of cells | 16.5% | 16.5% | own Vt check |
-| hold buffers | under 7% of cell area | 1.43% (3,248 buffers) | 1.43% | own Vt check |
-| utilization | 62% at RTL freeze | 60.6% | 60.7% | own utilization check |
-| placed instances | about 85,000 (estimate) | 85,051 synthesized, 115,462 placed | 115,489 placed | flow, own count |
-| B0 changes | at most 3% of A0's instances (3,463) | n/a | 40 (27 added, 13 resized); sign-off: 27 added, 13 resized, 1 moved | own count, sign-off frozen |
-| scan shift | every chain | 32 of 32 chains | 32 of 32 chains | own scan shift |
-| four-state power-on | no unknown control output | 0 unknown cycles in 3 orders | 0 unknown cycles in 3 orders | own four-state run |
-| equivalence | proven | final netlist equal to the RTL | equal to A0's final netlist and to the RTL | `make equivalence`, `make equivalence-b0` on netlists with the release run's SHA-256 |
+| target | limit | A0 (run 13) | B0 (ECO of run 13) | compact (C10) | source |
+|---|---|---|---|---|---|
+| TX and RX throughput | at least 38.4 amplitudes/cycle | 38.40, 38.40 | same RTL | 38.40, 38.40 | sign-off bench, workload run |
+| TX and RX latency | at most 30 cycles | 30, 30 | same RTL | 30, 30 | sign-off bench, latency run |
+| line and branch coverage | at least 90% | 97.3%, 94.4% | same RTL | 97.3%, 94.4% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30), 85% (17 of 20) | 87% (26 of 30), 85% (17 of 20) | 87%, 85% | sign-off mutants |
+| setup at 709 ps, SS, OCV, 21 ps | WNS at least 0 | +16.9 ps (shift +1.97 ns) | +16.9 ps (shift +1.97 ns) | +18.5 ps (shift +1.96 ns) | sign-off slack |
+| hold, all corners | WNS at least 0 at 5 ps (A0), 10 ps (B0, compact) | +7.5 ps at FF | +2.5 ps at FF, at 10 ps | +6.2 ps at FF, at 10 ps | sign-off slack |
+| data transition | 100 ps (A0), 75 ps (B0, compact) | passed | passed at 75 ps | passed at 75 ps (worst 72.3 ps) | sign-off electrical |
+| router DRC, LVS, DRC deck | 0, match, no class beyond a stock block's | 0, passed, passed (112 of 560 windows) | 0, passed, passed (112 of 560 windows) | 0, passed, passed (99 of 494 windows) | sign-off routing, lvs, drc |
+| static IR drop | at most 3% | 2.23% | 2.23% | 2.72% | sign-off ir; SRAM power estimated |
+| power, workload at SS | reported | 172.2 mW | 172.2 mW | 173.5 mW | sign-off power; SRAM power estimated |
+| die area | at most 54,603 um2 (A0, B0), 47,400 um2 (compact) | 54,602.5 um2 | 54,602.5 um2 | 47,287.3 um2 | sign-off placement |
+| insertion delay | 380 ps (450 through the divider) | 320.5 ps core, 284.9 ps AXI | 320.5 ps core, 284.9 ps AXI | 332.4 ps core, 288.6 ps AXI | own clock check |
+| clock skew | 60 ps | 29.0 ps core, 13.1 ps AXI | 29.0 ps core, 13.1 ps AXI | 35.9 ps core, 7.9 ps AXI | own clock check |
+| clock transition | 60 ps | 51.7 ps | 51.7 ps | 50.1 ps | own clock check |
+| AXI clock offset from the core mean | 30 ps | -25.2 ps registers, -14.6 ps `axil_aclk` | -25.2 ps, -14.6 ps | -25.3 ps, -16.2 ps | own clock check |
+| spare flop clock from its tile's mean | 30 ps (compact) | n/a | n/a | 12.5 ps, 48 spare flops | own clock check |
+| SLVT share | at most 35% of cells | 16.5% | 16.5% | 18.5% | own Vt check |
+| hold buffers | under 7% of cell area | 1.43% (3,248 buffers) | 1.43% | 1.78% (4,297 buffers) | own Vt check |
+| utilization | 62% at RTL freeze (A0, B0), 70.4% (compact) | 60.6% | 60.7% | **72.1%, open** | own utilization check |
+| utilization per tile and band | at most 80% | 64.6% (tile 7) | 64.6% | 77.6% (tile 6) | own region check (A0 and B0: run on the release DEFs after the release) |
+| placed instances | about 85,000 (estimate) | 85,051 synthesized, 115,462 placed | 115,489 placed | 85,051 synthesized, 119,856 placed | flow, sign-off placement |
+| B0 changes | at most 3% of A0's instances (3,463) | n/a | 40 (27 added, 13 resized); sign-off: 27 added, 13 resized, 1 moved | n/a | own count, sign-off frozen |
+| scan shift | every chain | 32 of 32 chains | 32 of 32 chains | 32 of 32 chains, spare flops on them | own scan shift |
+| four-state power-on | no unknown control output | 0 unknown cycles in 3 orders | 0 unknown cycles in 3 orders | 0 unknown cycles in 3 orders | own four-state run |
+| equivalence | proven | final netlist equal to the RTL | equal to A0's final netlist and to the RTL | final netlist equal to the RTL | `make equivalence`, `make equivalence-b0`, `make compact-equivalence` |
 
 Placed instances count every cell but taps, end caps and fillers. The
 estimate of about 85,000 holds for the synthesized netlist; layout adds
@@ -125,10 +144,16 @@ After the release commit, the proof at the inverse arbiter was closed, the
 register lock that both arbiter proofs rely on was proved, and the request
 proofs were moved onto the real clock gate (record r06, attempts 5 to 7).
 These commits change only `tests/formal/`, the `formal` target, record r06
-and documents, so the layouts and sign-off figures stand. `make ci` runs
-the flow through detailed routing and the equivalence proof. On a clean
-clone of 3b71632 with an empty HOME, `.ci/run` passed in 30 minutes; the
-later commits change documents only.
+and documents, so the layouts and sign-off figures stand.
+
+Since release 1.1 the compact derivative was added (record r11): its
+settings, the per-axis SRAM halos, placement fences, the balancing step,
+spare gates, the port buffer mend after global route, its constraints and
+sign-off configuration, and own checks of utilization per tile and band
+and of the spare flops' clock. A0's settings give nothing of these, and
+A0's and B0's final DEFs were rebuilt with release 1.1's SHA-256. `make ci`
+runs A0's and the derivative's flows through detailed routing with their
+early checks and equivalence proofs.
 
 Open, and known weaknesses:
 
@@ -143,8 +168,21 @@ Open, and known weaknesses:
   not proved, and no proof covers the AXI slave.
 - The planned clock trunk and H-tree were not built. The tree builder's
   tree meets every clock target, as the plan's Clock tree section records,
-  but its gated sub-trees are balanced only coarsely (58 ps on the worst
-  setup path), and no step that balances them was tried.
+  but its gated sub-trees are balanced only coarsely. `make pair-skew`
+  finds 61.4 ps in A0 and 60.5 ps in the derivative between the inverse
+  engine's field registers and its position registers (late launch, early
+  capture). The derivative's balancing step (the tree builder's own tree
+  repair after the tree) found no round that gained and changed nothing
+  (record r11).
+- The derivative's utilization is 72.1% after routing, over its own limit
+  of 70.4% by 755 um2, so its utilization and floorplan checks fail and
+  `make signoff-compact` exits 1. The outline was sized on A0's cells, and
+  B0's limits from the first layout cost about 850 um2 more (hold at 10 ps
+  and the last slew repair to 75 ps; record r11). The die area goal of
+  47,400 um2 is met, and sign-off passes.
+- In the derivative, as in A0, the placer spreads each lane beyond its
+  tile (688 to 1,022 um2 of each lane's cells outside it at the first
+  placement), and the SRAM address registers do not sit at the SRAM pins.
 - The repair on extracted wires after detailed routing has no plain
   OpenROAD version in `flow/`, so a flow without the layout tool of
   `tools/` leaves it out.
@@ -166,14 +204,16 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, formal proofs, unit tests, sign-off's function checks, the flow through detailed routing with its checks, the early sign-off check and the equivalence proof |
-| `make signoff` | A0's flow to the GDS as far as it changed, A0's whole sign-off and own checks, then the B0 ECO with B0's whole sign-off and own checks (`SIGNOFF_FLAGS` gives the sign-off options, `--record` by default) |
+| `make ci` | the test command: model tests, formal proofs, unit tests, sign-off's function checks, A0's and the derivative's flows through detailed routing with their checks, early sign-off checks and equivalence proofs |
+| `make signoff` | A0's flow to the GDS as far as it changed, A0's whole sign-off and own checks, the B0 ECO with B0's whole sign-off and own checks, then the derivative's flow, sign-off and own checks (`SIGNOFF_FLAGS` gives the sign-off options, `--record` by default) |
+| `make compact-final`, `make signoff-compact` | the derivative's flow to its final files in `build/compact`, and its sign-off and own checks; `compact-` runs any flow target for the derivative |
 | `make final` | the flow through routing to the final DEF, netlist, GDS and pictures |
 | `make eco` | the B0 ECO on A0's routed database and A0's sign-off parasitics |
 | `make views` | the hand-off folders of A0 and B0 under `build/handoff` |
 | `make equivalence`, `make equivalence-b0` | the equivalence proofs of A0's final netlist against the RTL, and of B0's against A0's and the RTL |
 | `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, utilization per lane tile and band, scan shift, four-state power-on and B0 timing, and for B0 the change count |
-| `make paths` | the 20 worst setup endpoints of the final layout at SS |
+| `make paths` | the 20 worst setup endpoints of the final layout at SS (`PATHS_FROM` keeps paths from the named registers) |
+| `make pair-skew` | the clock arrival gap between each lane's inverse field and position registers |
 | `make formal` | the counter saturation, AXI quiet register, top arbiter request and register lock proofs, and the check that no gated flop reaches a request property |
 | `make bench` | every run of the top-level testbench |
 | `make place` | synthesis and the flow through placement, each stage redone only when its inputs change |
