@@ -810,3 +810,19 @@ through one always-on clock gate per tile, driven from the clock net that
 feeds the tile's lane gates, so that they sit at the lane flops' gate
 depth. In all the spares are about 600 instances, about 0.5% of the
 block. The integration notes (Spare gates) say how a fix uses them.
+
+Result
+~~~~~~
+
+.. image:: images/arete_dm_compact_floorplan.png
+   :width: 300
+   :alt: arete_dm_compact floorplan
+
+The picture is the derivative's layout C10, drawn by
+``flow/floorplan_picture.py`` from its final DEF (``make compact-final``),
+in the colours of A0's picture: both top tables (blue and purple) lie in
+the centre band, and the lanes spread over their tiles as in A0. Sign-off
+passes on it (record r11) with setup +18.5 ps, hold +6.2 ps at 10 ps and
+an IR drop of 2.72%. The utilization after routing is 72.1%, over the
+70.4% limit, because B0's limits from the first layout cost about 850 um2
+of cells beyond A0's, which the area table above does not count.
