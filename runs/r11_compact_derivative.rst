@@ -104,7 +104,12 @@ compact, C10             lane 2                      -60.5 ps
 =======================  ==========================  ============
 
 The gap is as large as in A0, so the balancing step did not remove it. The
-derivative's setup still meets (below).
+derivative's setup still meets (below). Two trials on C10's settings, not
+committed, gave the same tree as C10 and the same worst pair: the tree
+builder given 15 ps of skew to spend on paths within its 40 ps bound, of
+which its own reserve for routing takes 39 ps, and the same with the bound
+raised to 50 ps. A step that moves the capture side of these pairs later,
+or a tree without the reserve, was not tried.
 
 Spares and checks
 -----------------
