@@ -153,7 +153,11 @@ sign-off configuration, and own checks of utilization per tile and band
 and of the spare flops' clock. A0's settings give nothing of these, and
 A0's and B0's final DEFs were rebuilt with release 1.1's SHA-256. `make ci`
 runs A0's and the derivative's flows through detailed routing with their
-early checks and equivalence proofs.
+early checks and equivalence proofs. On a clean clone of 9758371 with an
+empty HOME, `.ci/run` passed in 50 minutes and rebuilt both layouts with
+the SHA-256 of A0 and of the derivative's C10 (800ba46e...). The later
+commits change documents, the records, `tools/README.rst` and the
+`views-compact` target only.
 
 Open, and known weaknesses:
 
