@@ -181,6 +181,65 @@ spares report, ``reports/spares.txt`` in the build folder of the layout.
 Detailed placement moves the cells a little, so take exact places from the
 final DEF.
 
+In the compact derivative (layout C10 of record r11) the 48 groups stand on
+a 6 by 8 grid. The table gives each group's number and the centre of its
+cells in um from the die's southwest corner, by grid row from the south,
+and marks the groups that hold their tile's always-on gate. It is written
+by ``scripts/spare_groups.py`` from the final DEF
+(``build/compact/final/arete_dm.def``).
+
+.. list-table::
+   :header-rows: 0
+
+   * - 0: 17, 16
+     - 1: 46, 16
+     - 2: 78, 18
+     - 3: 106, 16
+     - 4: 136, 18
+     - 5: 167, 16
+   * - 6: 23, 49, gate
+     - 7: 42, 49
+     - 8: 78, 49
+     - 9: 99, 50, gate
+     - 10: 137, 50
+     - 11: 156, 50, gate
+   * - 12: 22, 80
+     - 13: 43, 81
+     - 14: 78, 81
+     - 15: 99, 81, gate
+     - 16: 137, 81, gate
+     - 17: 166, 72
+   * - 18: 17, 117
+     - 19: 42, 113, gate
+     - 20: 79, 113
+     - 21: 106, 117
+     - 22: 136, 112
+     - 23: 166, 117
+   * - 24: 16, 145
+     - 25: 46, 144
+     - 26: 78, 145
+     - 27: 106, 145
+     - 28: 137, 144
+     - 29: 167, 145
+   * - 30: 23, 175, gate
+     - 31: 43, 176
+     - 32: 78, 175
+     - 33: 99, 176, gate
+     - 34: 137, 176
+     - 35: 156, 176, gate
+   * - 36: 18, 203
+     - 37: 46, 204
+     - 38: 78, 207
+     - 39: 107, 204
+     - 40: 137, 207
+     - 41: 167, 204
+   * - 42: 22, 238, gate
+     - 43: 43, 238
+     - 44: 78, 238
+     - 45: 99, 238, gate
+     - 46: 138, 239, gate
+     - 47: 167, 249
+
 Each group holds these cells, all LVT because a fix in the metal layers
 cannot change a threshold flavour:
 
