@@ -795,7 +795,10 @@ Power
 
 The power grid keeps A0's layers and pitches on the smaller outline. The
 block draws A0's power, so scaling A0's 2.23% by the current per strap
-gives about 2.4%. Sign-off's IR check judges it on the routed layout.
+gives about 2.4%. On the routed layout C10 sign-off gives 2.72% on VDD and
+2.57% on VSS, worst at lane 5's forward SRAM, within the 3% limit, so the
+grid was not strengthened. The drop was not estimated at the first
+placement.
 
 Spares
 ~~~~~~

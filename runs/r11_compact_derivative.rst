@@ -180,6 +180,9 @@ Not run
 -------
 
 The release run of all three configurations in one ``make signoff`` was
-not made. The B0 trial is not among the derivative's checks, because the
+not made. The IR drop was judged by sign-off on the routed layouts only,
+not at the first placement. The global route's congestion figures were read
+(C10: 132 gcell edges over the adjusted capacity after its repairs, all with
+free tracks, and no overflow). The B0 trial is not among the derivative's checks, because the
 derivative is signed off under B0's limits. No step was tried that places
 each lane's cells in its own tile.
