@@ -351,11 +351,13 @@ check-floorplan-layout:
 # Continuous integration of the derivative through the detailed route, with its early check and proof
 compact-ci: compact-flow-route-ci compact-early compact-equivalence
 
-# Derivative sign-off: its flow to the GDS, the command under its limits, then its own checks
+# Derivative sign-off: its flow to the GDS, the command under its limits, then its own checks and the
+# equivalence proof of its final netlist
 signoff-compact: compact-final
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/$(COMPACT).toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k compact-checks CHECK_LAYOUT=$(COMPACT_BUILD)/final/$(DESIGN).def \
 		CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) compact-equivalence || status=1; \
 	echo "signoff-compact: sign-off exit and own checks give status $$status"; exit $$status
