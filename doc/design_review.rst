@@ -234,7 +234,8 @@ final configuration (run C10) unless a row names another.
        would fill tile (2,3) to about 128%.
      - medium
      - Both top tables are held to the centre band as a placement region
-       that their cells must stay in.
+       that their cells must stay in (and that the placer closes to other
+       cells).
      - the layout picture (both tables in the centre band); the centre band
        at 55.0% at the first placement; ``make compact-paths
        PATHS_FROM='u_top_*.u_arbiter.*'`` on sign-off's parasitics at SS:

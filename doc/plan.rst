@@ -763,7 +763,9 @@ Release 1.1 left its forward top table at the southwest corner and its
 inverse top table at the northeast corner, where no band reaches. In the
 smaller outline the inverse table alone would fill a corner tile to about
 128%, so both tables are held to the centre band as a placement region
-that their cells must stay in. Other cells may share the band.
+that their cells must stay in. The placer closes a region that holds
+cells to every other cell, so the band holds the two tables alone (about
+1,860 um2 in 3,380 um2 of sites at the first placement).
 
 Clock and hold
 ~~~~~~~~~~~~~~

@@ -180,7 +180,11 @@ Not run
 -------
 
 The release run of all three configurations in one ``make signoff`` was
-not made. The IR drop was judged by sign-off on the routed layouts only,
+not made. A trial that also held each lane to its own tile as a placement
+region stopped in global placement: the placer closes a region that holds
+cells to every other cell, so the 7,030 um2 of logic that synthesis
+renamed had only the bands' 3,584 um2 of rows (196%). The IR drop was
+judged by sign-off on the routed layouts only,
 not at the first placement. The global route's congestion figures were read
 (C10: 132 gcell edges over the adjusted capacity after its repairs, all with
 free tracks, and no overflow). The B0 trial is not among the derivative's checks, because the
