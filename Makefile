@@ -306,6 +306,8 @@ check-bad-inputs:
 # sign-off and own checks. --record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?= --record
+# Cores for each sign-off run (its -j); at 4, the machine held 23 GB at most during A0's run
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-a0
 signoff:
 	@status=0; \
@@ -317,7 +319,7 @@ signoff:
 signoff-a0: final
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_TOML) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	echo "signoff-a0: sign-off exit and own checks give status $$status"; exit $$status
 
@@ -356,7 +358,7 @@ compact-ci: compact-flow-route-ci compact-early compact-equivalence
 signoff-compact: compact-final
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(COMPACT).toml -j 4 $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(COMPACT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k compact-checks CHECK_LAYOUT=$(COMPACT_BUILD)/final/$(DESIGN).def \
 		CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) compact-equivalence || status=1; \

@@ -98,6 +98,6 @@ checks-b0-bad-input: eco
 signoff-b0: eco
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(ECO_NAME).toml -j 4 $(SIGNOFF_FLAGS) --out $(B0_SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B0_SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) -k checks-b0 || status=1; \
 	echo "signoff-b0: sign-off exit and own checks give status $$status"; exit $$status
