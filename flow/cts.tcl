@@ -273,6 +273,72 @@ if {$clock_balance} {
     report_worst_slack -min -digits 1
 }
 
+# Skew the capture registers of the worst setup paths
+# A register that captures a failing path and has room on its onward paths and at its inputs' hold takes
+# a buffer on its clock pin, so that the edge reaches it later. Registers on one leaf net share a buffer.
+if {$clock_skew_capture} {
+    set groups {}
+    set seen {}
+    set considered 0
+    set refused_onward 0
+    set refused_hold 0
+    set need [expr {$skew_capture_delay + $skew_capture_margin}]
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $skew_capture_paths \
+            -endpoint_path_count 1 -slack_max 0] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {![llength $cell]} continue
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] != 1} continue
+        incr considered
+        set onward [find_timing_paths -path_delay max -from $cell -group_path_count 1]
+        if {[llength $onward] && [get_property [lindex $onward 0] slack] < $need} {
+            incr refused_onward
+            continue
+        }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+        set hold [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+        if {[llength $hold] && [get_property [lindex $hold 0] slack] < $need} {
+            incr refused_hold
+            continue
+        }
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set index 0
+    set moved 0
+    foreach net [dict keys $groups] {
+        set pins [dict get $groups $net]
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {$x + double([$box xMin]) / $micron}]
+            set y [expr {$y + double([$box yMin]) / $micron}]
+        }
+        insert_buffer -buffer_cell $skew_capture_buffer -load_pins $pins -buffer_name skew_capture_$index \
+            -net_name skew_capture_$index -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+        incr moved [llength $pins]
+        incr index
+    }
+    puts "skew_capture: $considered failing capture registers, $refused_onward refused for onward slack,\
+        $refused_hold for hold, $moved delayed by $index buffers"
+    detailed_placement
+    estimate_parasitics -placement
+    if {[info exists before] && $before ne ""} {
+        report_pair "first pair after skewing" [lindex $before 0]
+    }
+    set after [worst_pair]
+    if {$after ne ""} {
+        report_pair "worst path after skewing, slack [format %.1f [lindex $after 1]] ps" [lindex $after 0]
+    }
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Repair setup, then hold at both corners
 tree_repair_setup
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -161,6 +161,15 @@ set forward_buffers_max 12
 # Balance the gated sub-trees against each other once the tree is built
 set clock_balance 0
 
+# Delay the clock of registers that capture failing setup paths after the tree (off here): at most
+# skew_capture_paths paths, a skew_capture_buffer taken as skew_capture_delay ps, and a register is
+# refused when its onward setup slack or its inputs' hold slack is under that delay plus the margin
+set clock_skew_capture 0
+set skew_capture_paths 2000
+set skew_capture_buffer BUFx2_ASAP7_75t_SL
+set skew_capture_delay 15
+set skew_capture_margin 5
+
 # Post-tree repair
 set cts_setup_margin 5
 # B0 adds 5 ps of hold uncertainty, so A0 keeps part of it in hand.
