@@ -289,6 +289,15 @@ check-b0:
 			$(OPENROAD) -no_init -exit scripts/b0_trial.tcl || status=1; \
 	done; exit $$status
 
+# Parasitics of the final layout by OpenROAD's extractor into RCX_DIR/SS.spef, for pair-skew on a trial
+RCX_DIR ?= $(CHECK_OUT)/rcx
+.PHONY: rcx-spef
+rcx-spef:
+	@mkdir -p $(CHECK_OUT)
+	@CHECK_DEF=$(CHECK_LAYOUT) SPEF_OUT=$(RCX_DIR)/SS.spef $(OPENROAD) -no_init -exit scripts/extract_spef.tcl \
+		> $(CHECK_OUT)/extract_spef.log 2>&1 || { tail -5 $(CHECK_OUT)/extract_spef.log; exit 1; }
+	@tail -1 $(CHECK_OUT)/extract_spef.log
+
 # Clock arrival gap between the inverse engines' field registers and their position registers, the pair of
 # run 13's worst setup path, per lane (a report, not a check)
 .PHONY: pair-skew
@@ -328,12 +337,14 @@ include eco/eco.mk
 
 # Compact derivative: the same flow in a folder of its own, with its settings and B0's constraints
 COMPACT := $(DESIGN)_compact
-COMPACT_BUILD := build/compact
+COMPACT_BUILD ?= build/compact
+COMPACT_SETTINGS ?= flow/compact.tcl
+COMPACT_CHECKS_DIR ?= build/checks/compact
 COMPACT_SIGNOFF_OUT := build/signoff/compact
 COMPACT_CHECKS := check-clock check-vt check-utilization check-regions check-scan check-xcheck check-floorplan-layout
-COMPACT_VARS = BUILD=$(COMPACT_BUILD) FLOW_SETTINGS=flow/compact.tcl LAYOUT_SDC_FILES="$(ECO_SDC)" \
+COMPACT_VARS = BUILD=$(COMPACT_BUILD) FLOW_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_SDC_FILES="$(ECO_SDC)" \
 	FLOW_SDC=$(ECO_CONSTRAINTS)/flow.sdc SIGNOFF_NAME=$(COMPACT) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
-	CHECKS=build/checks/compact OWN_CHECKS="$(COMPACT_CHECKS)"
+	CHECKS=$(COMPACT_CHECKS_DIR) OWN_CHECKS="$(COMPACT_CHECKS)"
 .PHONY: signoff-compact compact-ci
 
 # Any target of the flow for the derivative, such as compact-place or compact-final
