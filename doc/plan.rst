@@ -783,6 +783,13 @@ the word gate), which cost run 13's worst path 58 ps. The limits are A0's:
 insertion at most 380 ps (450 ps through the divider), skew at most 60 ps
 and clock transition at most 60 ps.
 
+A second step, off in the derivative's settings, skews the capture side:
+each register that captures a failing path at that point, and has 20 ps of
+onward setup slack and of hold slack at its inputs, takes a buffer on its
+clock pin, shared by the registers of its leaf net. The trial settings
+``flow/compact_skew.tcl`` turn it on; record r12 gives the trial, whose
+worst lane gap closed by 3.2 ps for 33 um2 more area.
+
 Hold is repaired against B0's 10 ps of uncertainty from the first tree.
 Run 13's sign-off read hold within 0.1 ps of the routed layout's own
 estimate, so the repairs keep 2 ps in hand instead of A0's 5 ps for B0.
