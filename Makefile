@@ -279,15 +279,16 @@ check-xcheck:
 # The trial reads sign-off's constraints of each mode. The layout constraints take scan_en's input delay off,
 # which OpenROAD refuses under the port-budget helper.
 B0_TRIAL_MODES := func shift
-check-b0:
-	@status=0; for mode in $(B0_TRIAL_MODES); do \
-		$(CHECK_RUN) b0_trial_slow_$$mode $(CHECK_OUT)/b0_trial_slow_$$mode.log $(CHECK_ENV) CHECK_SDC=constraints/$$mode.sdc \
-			CHECK_SPEF=$(call check_spef,SS) CHECK_CORNER=slow CHECK_LIST=$(CHECK_OUT)/b0_hold_slow_$$mode.txt \
-			$(OPENROAD) -no_init -exit scripts/b0_trial.tcl || status=1; \
-		$(CHECK_RUN) b0_trial_fast_$$mode $(CHECK_OUT)/b0_trial_fast_$$mode.log $(CHECK_ENV) CHECK_SDC=constraints/$$mode.sdc \
-			CHECK_SPEF=$(call check_spef,FF) CHECK_CORNER=fast CHECK_LIST=$(CHECK_OUT)/b0_hold_fast_$$mode.txt \
-			$(OPENROAD) -no_init -exit scripts/b0_trial.tcl || status=1; \
-	done; exit $$status
+check-b0: $(foreach mode,$(B0_TRIAL_MODES),check-b0-slow-$(mode) check-b0-fast-$(mode))
+
+# One trial run a corner and mode: slow on the SS parasitics, fast on the FF parasitics
+b0_trial_run = $(CHECK_RUN) b0_trial_$(1)_$(2) $(CHECK_OUT)/b0_trial_$(1)_$(2).log $(CHECK_ENV) \
+	CHECK_SDC=constraints/$(2).sdc CHECK_SPEF=$(call check_spef,$(3)) CHECK_CORNER=$(1) \
+	CHECK_LIST=$(CHECK_OUT)/b0_hold_$(1)_$(2).txt $(OPENROAD) -no_init -exit scripts/b0_trial.tcl
+check-b0-slow-%:
+	@$(call b0_trial_run,slow,$*,SS)
+check-b0-fast-%:
+	@$(call b0_trial_run,fast,$*,FF)
 
 # Parasitics of the final layout by OpenROAD's extractor into RCX_DIR/SS.spef, for pair-skew on a trial
 RCX_DIR ?= $(CHECK_OUT)/rcx
@@ -317,6 +318,8 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?= --record
 # Cores for each sign-off run (its -j); at 4, the machine held 23 GB at most during A0's run
 SIGNOFF_JOBS ?= 4
+# Own checks that make signoff runs side by side on each configuration
+CHECK_JOBS ?= 4
 .PHONY: signoff signoff-a0
 signoff:
 	@status=0; \
@@ -329,7 +332,7 @@ signoff-a0: final
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) -k checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) checks CHECK_LAYOUT=$(FINAL)/$(DESIGN).def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	echo "signoff-a0: sign-off exit and own checks give status $$status"; exit $$status
 
 # B0 ECO and its sign-off
@@ -370,7 +373,7 @@ signoff-compact: compact-final
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/$(COMPACT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) -k compact-checks CHECK_LAYOUT=$(COMPACT_BUILD)/final/$(DESIGN).def \
+	$(MAKE) -k -j $(CHECK_JOBS) compact-checks CHECK_LAYOUT=$(COMPACT_BUILD)/final/$(DESIGN).def \
 		CHECK_SPEF_DIR=$(COMPACT_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) compact-equivalence || status=1; \
 	echo "signoff-compact: sign-off exit and own checks give status $$status"; exit $$status

@@ -78,7 +78,7 @@ equivalence-b0-bad-input: eco
 # Own checks on B0, with the parasitics of B0's sign-off, and the change count
 checks-b0: eco
 	@status=0; \
-	$(MAKE) -k checks CHECK_LAYOUT=$(ECO_FINAL).def CHECK_SPEF_DIR=$(B0_SPEF_DIR) CHECKS=$(B0_CHECKS) \
+	$(MAKE) -k -j $(CHECK_JOBS) checks CHECK_LAYOUT=$(ECO_FINAL).def CHECK_SPEF_DIR=$(B0_SPEF_DIR) CHECKS=$(B0_CHECKS) \
 		NETLIST=$(A0_SYNTH_DIR)/$(DESIGN).v || status=1; \
 	$(CHECK_RUN) b0_changes $(B0_CHECKS)/b0_changes.log $(PYTHON) eco/count_changes.py \
 		$(A0_FINAL_DIR)/$(DESIGN).def $(ECO_FINAL).def --list $(B0_CHECKS)/changed.txt || status=1; \
