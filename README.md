@@ -55,16 +55,23 @@ needs a reason from a report, a review finding or a failing test.
 
 The compact derivative `arete_dm_compact` is the same RTL laid out again
 for a cost-down DSP, in a die of 184.356 x 256.5 um (47,287 um2, 13.4% less
-than A0's 54,602.5 um2), under B0's limits from its first layout and with
-48 groups of spare gates (implementation plan, Compact derivative). Its
-layout C10 (flow of commit 89028d1, record r11) is signed off:
-**SIGNOFF PASS** `arete_dm_compact`, 28 checks passed, recorded in
-`runs/signoff.csv` from commit 9758371. Every own check passes except
-utilization, which is 72.1% after routing against the derivative's own
-limit of 70.4% (below, open). It is not yet released: release 1.2 needs
-one `make signoff` of A0, B0 and the derivative from a clean checkout,
-which has not been run. A0 and B0 still build with release 1.1's layouts
-(final DEFs 7205aa95... and e367b4f2..., rebuilt on 89028d1).
+than A0's 54,602.5 um2, under the goal of 47,400 um2), under B0's limits
+from its first layout and with 48 groups of spare gates (implementation
+plan, Compact derivative). Its layout C10 (flow of commit 89028d1, record
+r11) is signed off: **SIGNOFF PASS** `arete_dm_compact`, 28 checks passed,
+recorded in `runs/signoff.csv` from commit 9758371. Every own check passes
+except utilization, which is 72.1% after routing against the derivative's
+own limit of 70.4% (below, open).
+
+It is not yet released. Release 1.2 needs one `make signoff` of A0, B0 and
+the derivative from a clean checkout. Such a run of commit da5f6b3 (record
+r12) signed off A0 and B0 with the release bars, with release 1.1's final
+DEFs (7205aa95... and e367b4f2...) and figures and every own check
+passing, and was stopped in the derivative's sign-off. On the machine of
+that run, whose cores are about half as fast as release 1.1's, A0's
+sign-off took 82 minutes at 10 cores (`SIGNOFF_JOBS=10`) and would have
+taken about four hours at the default 4, and the whole run needs about
+five hours.
 
 ## Targets and results
 
@@ -72,7 +79,8 @@ Figures of A0 and B0 come from the release 1.1 run (commit 6065fe7, `make
 signoff SIGNOFF_FLAGS=--release` on a clean clone) unless the last column
 names another source. The derivative's come from the sign-off of its
 layout C10 with `--record` and its own checks on sign-off's parasitics
-(commit 9758371, record r11). Release 1.0's run gave the same figures, and `runs/`
+(commit 9758371, record r11). Release 1.0's run and the stopped release
+1.2 run of da5f6b3 (record r12) gave the same A0 and B0 figures, and `runs/`
 describes every run. Sign-off figures are from `signoff run` at SS with OCV (hold also at FF). B0 has A0's RTL, so
 the function figures are the same for both.
 
@@ -157,7 +165,14 @@ early checks and equivalence proofs. On a clean clone of 9758371 with an
 empty HOME, `.ci/run` passed in 50 minutes and rebuilt both layouts with
 the SHA-256 of A0 and of the derivative's C10 (800ba46e...). The later
 commits change documents, the records, `tools/README.rst` and the
-`views-compact` target only.
+`views-compact` target only, and CI passed on 9146d7c in 44 minutes.
+
+After that, `make signoff` takes the cores of each sign-off run from
+`SIGNOFF_JOBS` and runs each configuration's own checks side by side
+(`CHECK_JOBS`), and the clock stage gained an optional capture skew step,
+off in A0's and the derivative's settings (their flows gave the DEFs'
+SHA-256 again with it in place), with trial settings for the derivative and
+`make rcx-spef` (record r12).
 
 Open, and known weaknesses:
 
@@ -177,13 +192,18 @@ Open, and known weaknesses:
   engine's field registers and its position registers (late launch, early
   capture). The derivative's balancing step (the tree builder's own tree
   repair after the tree) found no round that gained and changed nothing
-  (record r11).
+  (record r11). A capture skew step, tried on the derivative and not
+  released, closed the worst lane's gap by 3.2 ps only (record r12).
 - The derivative's utilization is 72.1% after routing, over its own limit
   of 70.4% by 755 um2, so its utilization and floorplan checks fail and
   `make signoff-compact` exits 1. The outline was sized on A0's cells, and
   B0's limits from the first layout cost about 850 um2 more (hold at 10 ps
   and the last slew repair to 75 ps; record r11). The die area goal of
-  47,400 um2 is met, and sign-off passes.
+  47,400 um2 is met, and sign-off passes. The capture skew trial gained 8
+  ps of flow setup and added 33 um2 (record r12), so it does not help this
+  limit.
+- Release 1.2 is not made: its `make signoff` was stopped in the
+  derivative's sign-off (record r12).
 - In the derivative, as in A0, the placer spreads each lane beyond its
   tile (688 to 1,022 um2 of each lane's cells outside it at the first
   placement), and the SRAM address registers do not sit at the SRAM pins.
@@ -209,7 +229,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, formal proofs, unit tests, sign-off's function checks, A0's and the derivative's flows through detailed routing with their checks, early sign-off checks and equivalence proofs |
-| `make signoff` | A0's flow to the GDS as far as it changed, A0's whole sign-off and own checks, the B0 ECO with B0's whole sign-off and own checks, then the derivative's flow, sign-off and own checks (`SIGNOFF_FLAGS` gives the sign-off options, `--record` by default) |
+| `make signoff` | A0's flow to the GDS as far as it changed, A0's whole sign-off and own checks, the B0 ECO with B0's whole sign-off and own checks, then the derivative's flow, sign-off and own checks (`SIGNOFF_FLAGS` gives the sign-off options, `--record` by default, `SIGNOFF_JOBS` the cores of each sign-off run, 4 by default, and `CHECK_JOBS` the own checks run side by side, 4 by default) |
 | `make compact-final`, `make signoff-compact` | the derivative's flow to its final files in `build/compact`, and its sign-off and own checks; `compact-` runs any flow target for the derivative |
 | `make final` | the flow through routing to the final DEF, netlist, GDS and pictures |
 | `make eco` | the B0 ECO on A0's routed database and A0's sign-off parasitics |
@@ -218,6 +238,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, utilization per lane tile and band, scan shift, four-state power-on and B0 timing, and for B0 the change count |
 | `make paths` | the 20 worst setup endpoints of the final layout at SS (`PATHS_FROM` keeps paths from the named registers) |
 | `make pair-skew` | the clock arrival gap between each lane's inverse field and position registers |
+| `make rcx-spef` | OpenROAD's extraction of a final layout (`CHECK_LAYOUT`) into `RCX_DIR/SS.spef`, for `make pair-skew` on a layout without a sign-off run |
+| `make compact-final COMPACT_BUILD=... COMPACT_SETTINGS=...` | a trial build of the derivative with other settings, such as `flow/compact_skew.tcl` (the capture skew step) |
 | `make formal` | the counter saturation, AXI quiet register, top arbiter request and register lock proofs, and the check that no gated flop reaches a request property |
 | `make bench` | every run of the top-level testbench |
 | `make place` | synthesis and the flow through placement, each stage redone only when its inputs change |
