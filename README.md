@@ -11,7 +11,7 @@ per cycle in each direction at 1.41 GHz. The block is one flat level,
 
 <img src="doc/images/arete_dm_floorplan.png" width="280" alt="arete_dm floorplan">
 
-The picture is A0 of releases 1.0 and 1.1 (run 13, `make final`): the 24 SRAMs
+The picture is A0 of releases 1.0 to 1.2 (run 13, `make final`): the 24 SRAMs
 (outlined) in a 3 x 4 grid of lane tiles on a 193.752 x 271.350 um core,
 registers and clock gates coloured by lane (twelve colours) and by unit
 (forward top table blue, inverse top table purple, TX units orange, RX units
@@ -22,29 +22,41 @@ Each unit is drawn where the placer left it. The regions of the
 implementation plan (Floorplan) were only its starting places, and the plan
 gives where each unit ended.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 6065fe7. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it built A0 (run 13) from synthesis to the GDS,
-signed it off, made B0 by the ECO on A0's routed database and signed that
-off, each in both modes (`func` and `shift`, SS, TT and FF with extracted
-parasitics) with the release bars, and ran every own check on both
-revisions. `make` exited with status 0 after 169 minutes. The run is
-recorded in `runs/r10_release_1_1.rst`.
+Release 1.2 is commit 1dfb4d9. One `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=10` from a clean checkout of it built A0 (run 13) from
+synthesis to the GDS, signed it off, made B0 by the ECO on A0's routed
+database and signed that off, then built the compact derivative (layout
+C10) from synthesis to the GDS and signed it off, each in both modes
+(`func` and `shift`, SS, TT and FF with extracted parasitics) with the
+release bars, and ran each configuration's own checks. It took 185
+minutes on a machine whose cores are about half as fast as those of
+release 1.1's run. Each sign-off run had 10 cores; at the default 4, an
+earlier run's A0 sign-off was on course for about four hours. The run is
+recorded in `runs/r12_release_1_2.rst`, and the commits after 1dfb4d9
+change documents and records only.
 
-| revision | what it is | verdict |
+| configuration | what it is | verdict |
 |---|---|---|
 | A0 | the layout of the flow, 115,462 placed instances | **SIGNOFF PASS** (release); every own check passes |
 | B0 | A0 with 10 ps hold uncertainty and a 75 ps data transition limit, by a 40-cell ECO | **SIGNOFF PASS** (release); every own check passes |
+| compact | the same RTL in a die of 47,287 um2 under B0's limits from its first layout, with 48 groups of spare gates, 119,856 placed instances | **SIGNOFF PASS** (release); every own check passes except utilization (the utilization and floorplan checks), 72.1% against its own limit of 70.4% |
 
-Both revisions are delivered with their hand-off views (`make views`,
-described in the integration notes).
+`make` exited with status 2 (the recipe's status 1), because the
+derivative's utilization check, and the floorplan check that reads the
+same limit, fail (see What is closed and open). All three sign-off runs
+passed, and every other own check and the derivative's equivalence proof
+passed. The three final DEFs have the SHA-256 of release 1.1's A0
+(7205aa95...) and B0 (e367b4f2...) and of the derivative's C10
+(800ba46e...). All three are delivered with their hand-off views (`make
+views`, described in the integration notes), which were written from the
+run's build, and the equivalence proofs of A0's and B0's final netlists
+(`make equivalence equivalence-b0`) passed on it too.
 
-Release 1.1 has release 1.0's RTL, constraints, flow and layouts (commit
-71c33d5, record r09; the final DEFs have the same SHA-256). In release
-1.0's run, `make signoff` exited with status 1, because the B0 trial read
-the layout constraints and stopped before it judged anything. Since
-8291db9 it reads sign-off's `func` and `shift` constraints.
+Release 1.1 (commit 6065fe7, record r10) held A0 and B0 with the same
+layouts, and its `make signoff` exited with status 0 after 169 minutes.
+Release 1.0 (commit 71c33d5, record r09) had the same layouts too.
 
 **RTL freeze.** The RTL is frozen with the outline of the implementation
 plan (Floorplan): a core of 193.752 x 271.350 um (1.40:1) in a die of
@@ -57,32 +69,21 @@ The compact derivative `arete_dm_compact` is the same RTL laid out again
 for a cost-down DSP, in a die of 184.356 x 256.5 um (47,287 um2, 13.4% less
 than A0's 54,602.5 um2, under the goal of 47,400 um2), under B0's limits
 from its first layout and with 48 groups of spare gates (implementation
-plan, Compact derivative). Its layout C10 (flow of commit 89028d1, record
-r11) is signed off: **SIGNOFF PASS** `arete_dm_compact`, 28 checks passed,
-recorded in `runs/signoff.csv` from commit 9758371. Every own check passes
-except utilization, which is 72.1% after routing against the derivative's
-own limit of 70.4% (below, open).
-
-It is not yet released. Release 1.2 needs one `make signoff` of A0, B0 and
-the derivative from a clean checkout. Such a run of commit da5f6b3 (record
-r12) signed off A0 and B0 with the release bars, with release 1.1's final
-DEFs (7205aa95... and e367b4f2...) and figures and every own check
-passing, and was stopped in the derivative's sign-off. On the machine of
-that run, whose cores are about half as fast as release 1.1's, A0's
-sign-off took 82 minutes at 10 cores (`SIGNOFF_JOBS=10`) and would have
-taken about four hours at the default 4, and the whole run needs about
-five hours.
+plan, Compact derivative). Its layout is C10 (flow of commit 89028d1,
+record r11), and release 1.2 delivers it with **SIGNOFF PASS**
+`arete_dm_compact` (29 passed, release bars). Its utilization after
+routing is 72.1%, over its own limit of 70.4%, which stays open (below).
 
 ## Targets and results
 
-Figures of A0 and B0 come from the release 1.1 run (commit 6065fe7, `make
-signoff SIGNOFF_FLAGS=--release` on a clean clone) unless the last column
-names another source. The derivative's come from the sign-off of its
-layout C10 with `--record` and its own checks on sign-off's parasitics
-(commit 9758371, record r11). Release 1.0's run and the stopped release
-1.2 run of da5f6b3 (record r12) gave the same A0 and B0 figures, and `runs/`
-describes every run. Sign-off figures are from `signoff run` at SS with OCV (hold also at FF). B0 has A0's RTL, so
-the function figures are the same for both.
+Figures of A0, B0 and the derivative come from the release 1.2 run
+(commit 1dfb4d9, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` on
+a clean clone, record r12) unless the last column names another source.
+Release 1.1's run (commit 6065fe7) gave the same figures for A0 and B0,
+and the sign-off of C10 with `--record` (commit 9758371, record r11) the
+same for the derivative; `runs/` describes every run. Sign-off figures are
+from `signoff run` at SS with OCV (hold also at FF). B0 and the derivative
+have A0's RTL, so the function figures are the same for all three.
 
 | target | limit | A0 (run 13) | B0 (ECO of run 13) | compact (C10) | source |
 |---|---|---|---|---|---|
@@ -105,7 +106,7 @@ the function figures are the same for both.
 | SLVT share | at most 35% of cells | 16.5% | 16.5% | 18.5% | own Vt check |
 | hold buffers | under 7% of cell area | 1.43% (3,248 buffers) | 1.43% | 1.78% (4,297 buffers) | own Vt check |
 | utilization | 62% at RTL freeze (A0, B0), 70.4% (compact) | 60.6% | 60.7% | **72.1%, open** | own utilization check |
-| utilization per tile and band | at most 80% | 64.6% (tile 7) | 64.6% | 77.6% (tile 6) | own region check (A0 and B0: run on the release DEFs after the release) |
+| utilization per tile and band | at most 80% | 64.6% (tile 7) | 64.6% | 77.6% (tile 6) | own region check |
 | placed instances | about 85,000 (estimate) | 85,051 synthesized, 115,462 placed | 115,489 placed | 85,051 synthesized, 119,856 placed | flow, sign-off placement |
 | B0 changes | at most 3% of A0's instances (3,463) | n/a | 40 (27 added, 13 resized); sign-off: 27 added, 13 resized, 1 moved | n/a | own count, sign-off frozen |
 | scan shift | every chain | 32 of 32 chains | 32 of 32 chains | 32 of 32 chains, spare flops on them | own scan shift |
@@ -118,61 +119,55 @@ buffers for timing, slew and hold, the port buffers and the clock tree, and
 rebuilds some logic. The implementation plan (Units, Size) and run record
 r07 break the count down.
 
-The power of run 13 (the release 1.1 sign-off of commit 6065fe7) is mostly
-the SRAMs'. Sign-off's 172.2 mW at SS on the workload run splits as follows.
-The first two rows are sums over sign-off's per-instance power table
-(`power/instances.tsv` in its folder, column `total_w`), and sign-off adds
-the third from the specification's per-macro figures.
+The power is mostly the SRAMs'. Sign-off's figure at SS on the workload
+run splits as follows, in the release 1.2 run (release 1.1's gave A0's
+split too). The first two rows are sums over sign-off's per-instance power
+table (`power/instances.tsv` in its folder, column `total_w`), and
+sign-off adds the third from the specification's per-macro figures.
 
-| part of the 172.2 mW | mW |
-|---|---|
-| standard cells | 17.9 |
-| 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro) | 94.2 |
-| 24 SRAMs, the specification's 3.0 mW per `fakeram_256x64` and 2.0 mW per `fakeram7_256x32` | 60.0 |
+| part of sign-off's power, mW | A0 and B0 | compact |
+|---|---|---|
+| standard cells | 17.9 | 19.2 |
+| 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro) | 94.2 | 94.3 |
+| 24 SRAMs, the specification's 3.0 mW per `fakeram_256x64` and 2.0 mW per `fakeram7_256x32` | 60.0 | 60.0 |
+| total | 172.2 | 173.5 |
 
 The SRAM Liberty is a typical-only black box, and nearly all of its power is
 a fixed 1.345 pJ at each clock edge, whether the SRAM is read or not. The
 SRAMs are therefore counted at 154.2 mW, about 2.6 times the 60 mW that the
-specification assumes for them. The IR drop of 2.23% is computed with that
-current, so it is an estimate as the power is.
+specification assumes for them. The IR drops of 2.23% (A0, B0) and 2.72%
+(compact) are computed with that current, so they are estimates as the
+power is.
 
 ## What is closed and open
 
-Closed at release 1.1: the specification and plan (`doc/`), the reference
+Closed at release 1.2: the specification and plan (`doc/`), the reference
 model and test cases, the RTL of every unit, the top-level testbench with
 twelve runs, coverage, the mutant bar (26 of 30 caught; record r06), the
 formal proofs (counter saturation, the AXI quiet register behind the one
-multicycle path, and at most one new top request a cycle at the forward
-arbiter), the constraints by mode, the flow from synthesis to GDS, the B0
-ECO and its sign-off, the equivalence proofs of both netlists, the
-hand-off views of both revisions, and every own check. `signoff/pending`
-is empty.
+multicycle path, at most one new top request a cycle at each top arbiter,
+and the register lock that both arbiter proofs rely on), the constraints by
+mode, the flow from synthesis to GDS, the B0 ECO and its sign-off, the
+compact derivative's flow and sign-off, the equivalence proofs of all
+three netlists, the hand-off views of all three configurations, and every
+own check except the derivative's utilization (its utilization and
+floorplan checks). `signoff/pending` is empty.
 
-After the release commit, the proof at the inverse arbiter was closed, the
-register lock that both arbiter proofs rely on was proved, and the request
-proofs were moved onto the real clock gate (record r06, attempts 5 to 7).
-These commits change only `tests/formal/`, the `formal` target, record r06
-and documents, so the layouts and sign-off figures stand.
-
-Since release 1.1 the compact derivative was added (record r11): its
-settings, the per-axis SRAM halos, placement fences, the balancing step,
-spare gates, the port buffer mend after global route, its constraints and
-sign-off configuration, and own checks of utilization per tile and band
-and of the spare flops' clock. A0's settings give nothing of these, and
-A0's and B0's final DEFs were rebuilt with release 1.1's SHA-256. `make ci`
-runs A0's and the derivative's flows through detailed routing with their
-early checks and equivalence proofs. On a clean clone of 9758371 with an
-empty HOME, `.ci/run` passed in 50 minutes and rebuilt both layouts with
-the SHA-256 of A0 and of the derivative's C10 (800ba46e...). The later
-commits change documents, the records, `tools/README.rst` and the
-`views-compact` target only, and CI passed on 9146d7c in 44 minutes.
-
-After that, `make signoff` takes the cores of each sign-off run from
-`SIGNOFF_JOBS` and runs each configuration's own checks side by side
-(`CHECK_JOBS`), and the clock stage gained an optional capture skew step,
-off in A0's and the derivative's settings (their flows gave the DEFs'
-SHA-256 again with it in place), with trial settings for the derivative and
-`make rcx-spef` (record r12).
+The derivative (record r11) added to the flow its settings, per-axis SRAM
+halos, placement fences, the balancing step, spare gates, the port buffer
+mend after global route, its constraints and sign-off configuration, and
+own checks of utilization per tile and band and of the spare flops' clock.
+A0's settings give nothing of these: the release run rebuilt A0's and B0's
+final DEFs with release 1.1's SHA-256. Before the release commit, `make
+signoff` gained the cores of each sign-off run (`SIGNOFF_JOBS`) and runs
+each configuration's own checks side by side (`CHECK_JOBS`), and the clock
+stage gained an optional capture skew step, off in A0's and the
+derivative's settings, with trial settings for the derivative and `make
+rcx-spef` (record r12). `make ci` runs A0's and the derivative's flows
+through detailed routing with their early checks and equivalence proofs;
+`.ci/run` on a clean clone with an empty HOME passed on 9758371 in 50
+minutes, rebuilding both layouts with the SHA-256 of A0 and C10, and on
+the release commit 1dfb4d9 in 77 minutes on the slower machine.
 
 Open, and known weaknesses:
 
@@ -195,15 +190,14 @@ Open, and known weaknesses:
   (record r11). A capture skew step, tried on the derivative and not
   released, closed the worst lane's gap by 3.2 ps only (record r12).
 - The derivative's utilization is 72.1% after routing, over its own limit
-  of 70.4% by 755 um2, so its utilization and floorplan checks fail and
-  `make signoff-compact` exits 1. The outline was sized on A0's cells, and
-  B0's limits from the first layout cost about 850 um2 more (hold at 10 ps
-  and the last slew repair to 75 ps; record r11). The die area goal of
+  of 70.4% by 755 um2, so its utilization and floorplan checks fail, and
+  `make signoff-compact` and `make signoff` fail (status 2 in the release
+  1.2 run). The outline was sized on A0's cells, and B0's limits from the
+  first layout cost about 850 um2 more (hold at 10 ps and the last slew
+  repair to 75 ps; record r11). The die area goal of
   47,400 um2 is met, and sign-off passes. The capture skew trial gained 8
   ps of flow setup and added 33 um2 (record r12), so it does not help this
   limit.
-- Release 1.2 is not made: its `make signoff` was stopped in the
-  derivative's sign-off (record r12).
 - In the derivative, as in A0, the placer spreads each lane beyond its
   tile (688 to 1,022 um2 of each lane's cells outside it at the first
   placement), and the SRAM address registers do not sit at the SRAM pins.
@@ -212,7 +206,8 @@ Open, and known weaknesses:
   `tools/` leaves it out.
 - The SRAMs have typical views and no layout, so their timing, power and IR
   drop are estimates and they are black boxes in LVS and DRC. The DRC deck
-  ran on 112 of the die's 560 windows.
+  ran on 112 of A0's and B0's 560 windows and on 99 of the derivative's
+  494.
 - The ECO stage's own extraction reads 16 pins over 75 ps after its
   routing (75.1 to 76.4 ps), where sign-off reads none. The ECO repairs
   against sign-off's A0 parasitics with 5% of the limit in hand, and the B0
@@ -233,7 +228,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make compact-final`, `make signoff-compact` | the derivative's flow to its final files in `build/compact`, and its sign-off and own checks; `compact-` runs any flow target for the derivative |
 | `make final` | the flow through routing to the final DEF, netlist, GDS and pictures |
 | `make eco` | the B0 ECO on A0's routed database and A0's sign-off parasitics |
-| `make views` | the hand-off folders of A0 and B0 under `build/handoff` |
+| `make views` | the hand-off folders of A0, B0 and the derivative under `build/handoff` (`make views-a0`, `views-b0` or `views-compact` writes one) |
 | `make equivalence`, `make equivalence-b0` | the equivalence proofs of A0's final netlist against the RTL, and of B0's against A0's and the RTL |
 | `make checks`, `make checks-b0` | the own checks of clock tree, Vt share, hold buffers, utilization, utilization per lane tile and band, scan shift, four-state power-on and B0 timing, and for B0 the change count |
 | `make paths` | the 20 worst setup endpoints of the final layout at SS (`PATHS_FROM` keeps paths from the named registers) |
