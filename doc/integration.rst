@@ -8,11 +8,12 @@ the ports and registers do is in the Arete-DM interface specification.
 Views
 -----
 
-Two revisions are delivered. A0 is the layout of the flow, and B0 is A0
-after the B0 ECO (see B0 below). ``make views`` writes one hand-off folder
-for each, ``build/handoff/A0`` and ``build/handoff/B0``, after ``make
-signoff`` has run. Each folder lists its files with their SHA-256 in
-``files.txt``:
+Release 1.2 delivers three layouts of the one RTL. A0 is the layout of the
+flow, B0 is A0 after the B0 ECO (see B0 below), and the compact derivative
+``arete_dm_compact`` is a smaller layout of its own. ``make views`` writes
+one hand-off folder for each, ``build/handoff/A0``, ``build/handoff/B0``
+and ``build/handoff/compact``, after ``make signoff`` has run. Each folder
+lists its files with their SHA-256 in ``files.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +31,13 @@ signoff`` has run. Each folder lists its files with their SHA-256 in
    * - constraints of each mode, written out on the layout
      - ``sdc/func.sdc``, ``sdc/shift.sdc``
 
-The compact derivative is a layout of its own in a die of 184.356 x
-256.5 um, with B0's constraints. ``make views-compact`` writes the same
-files for it into ``build/handoff/compact`` after ``make signoff-compact``.
+The derivative's abstract is 184.356 x 256.5 um, and its constraints are
+B0's. ``make views-compact`` writes its folder alone after ``make
+signoff-compact``.
 
-The cell is ``arete_dm`` in every revision. Sign-off extracts one set of
+The cell is ``arete_dm`` in every layout. Sign-off extracts one set of
 parasitics and times it at each corner, so the two SPEF files of a
-revision are the same. Each timing model is written in a session with only
+layout are the same. Each timing model is written in a session with only
 its own corner loaded and timed on sign-off's parasitics, so the fast model
 keeps its own clock-to-output delays (434 ps from ``clk`` to
 ``tx_amp_valid`` at SS and 265 ps at FF on A0). The models come from the
@@ -133,24 +134,30 @@ same, so B0's views replace A0's one for one.
 Power
 -----
 
-On the workload run of the testbench at SS, sign-off gives the block
-172.2 mW (run 13, the release 1.1 sign-off of commit 6065fe7), about
-273 mA at 0.63 V. Most of it is the SRAMs' share, which is an estimate:
+On the workload run of the testbench at SS, sign-off gives A0 and B0
+172.2 mW, about 273 mA at 0.63 V, and the compact derivative 173.5 mW
+(release 1.2 run of commit 1dfb4d9; release 1.1's run gave A0 the same).
+Most of it is the SRAMs' share, which is an estimate:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - mW
+     - A0 and B0, mW
+     - compact, mW
    * - standard cells
      - 17.9
+     - 19.2
    * - 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro)
      - 94.2
+     - 94.3
    * - 24 SRAMs, the specification's 3.0 mW per ``fakeram_256x64`` and
        2.0 mW per ``fakeram7_256x32``
      - 60.0
+     - 60.0
    * - total
      - 172.2
+     - 173.5
 
 The first two rows are sums over sign-off's per-instance power table
 (``power/instances.tsv`` in its folder, column ``total_w``). Sign-off adds
@@ -161,9 +168,11 @@ SRAMs are therefore counted at 154.2 mW, about 2.6 times the 60 mW that the
 specification assumes for them.
 
 The block's static IR drop is at most 3% of the supply on each rail. Sign-off
-computes it with the current of the whole 172.2 mW, SRAM allowance included,
-and finds 2.23% on VSS (14.1 mV) and 2.20% on VDD (13.8 mV) for run 13. The
-DSP's grid adds its own drop to this share, so budget the two together.
+computes it with the current of the whole power, SRAM allowance included,
+and finds 2.23% on VSS (14.1 mV) and 2.20% on VDD (13.8 mV) for run 13
+(A0 and B0), and 2.72% (17.1 mV) on the worse rail for the compact
+derivative, whose grid is its own. The DSP's grid adds its own drop to
+this share, so budget the two together.
 
 Spare gates
 -----------
