@@ -379,12 +379,14 @@ gearbox bits of a partial beat. Their sizes are in ``STATUS``.
 * ``SNAPSHOT`` copies every counter into the ``COUNT`` registers in one
   cycle, so a pair of ``COUNT_LO`` and ``COUNT_HI`` reads is consistent.
 * ``CLEAR`` sets every counter to 0. With ``SNAPSHOT`` in the same write,
-  the snapshot holds the values from before the clear.
+  the snapshot holds the values from before the clear, and every event is
+  counted in exactly one of the snapshot and the counters after the clear.
 * ``FLUSH`` sends the RX gearbox's partial beat, zero-filled. It needs
   ``run`` = 0 and ``idle`` = 1, and does nothing without a residue.
-* ``SOFT_RESET`` empties the datapath as a core reset does, including both
-  gearbox residues, and keeps ``run``, the other registers, the counters and
-  the tables. The bit clears itself. The soft reset lasts 4 cycles of
+* ``SOFT_RESET`` empties the datapath, including both gearbox residues,
+  and keeps ``run``, the other registers, the counters and the tables. A
+  beat that waits at ``tx_amp`` or ``rx_pay`` is kept, valid and unchanged,
+  until it is taken. The bit clears itself. The soft reset lasts 4 cycles of
   ``clk`` and touches no register or table, so the next transfer can follow
   at once.
 
@@ -515,8 +517,9 @@ after that.
        after both resets end.
    * - ``CMD.SOFT_RESET``
      - The datapath and both gearbox residues are cleared for a few cycles,
-       with ``tx_pay_ready`` and ``rx_amp_ready`` low. ``run``, the
-       registers, the counters and the tables are kept.
+       with ``tx_pay_ready`` and ``rx_amp_ready`` low. A beat that waits at
+       ``tx_amp`` or ``rx_pay`` stays valid and unchanged until it is
+       taken. ``run``, the registers, the counters and the tables are kept.
 
 After a core reset ends, you must set ``run`` again before traffic flows.
 A transfer on any port in the first cycle after a reset ends is handled

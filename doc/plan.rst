@@ -255,8 +255,10 @@ What each reset does at the ports is in the interface specification
 (Clocks and resets). The AXI slave accepts a write only with its address
 and data together, so a core reset never finds half of a write. Requests
 from the slave to the core domain carry a tag that changes with every
-request and every AXI reset, so a response that returns after an AXI reset
-is dropped.
+request, so a response that returns after an AXI reset carries an older tag
+than the next request and is dropped. The slave takes a transfer only at an
+edge at which valid and ready are both high, so an offer that an AXI reset
+withdraws has no effect.
 
 Modes and scan
 --------------

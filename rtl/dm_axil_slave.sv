@@ -55,8 +55,9 @@ module dm_axil_slave (
   logic        response_arrived;
   logic        next_error;
   logic        last_was_read;
-  logic        reset_seen;
   logic        response_error;
+  logic        write_taken;
+  logic        read_taken;
   logic        load_request;
   logic        load_read_data;
   logic        request_clk;
@@ -73,6 +74,11 @@ module dm_axil_slave (
   assign read_error = axil_araddr[1:0] != 2'b00;
   assign response_arrived = rsp_tag == req_tag;
 
+  // Take a transfer only where valid and ready are both high. An AXI reset
+  // can withdraw an offer between the edge that raised ready and this one.
+  assign write_taken = state == WRITE_ACCEPT && write_waiting;
+  assign read_taken = state == READ_ACCEPT && read_waiting;
+
   // Choose the next state
   always_comb begin
     next_state = state;
@@ -88,7 +94,9 @@ module dm_axil_slave (
         end
       end
       WRITE_ACCEPT: begin
-        if (core_rst || write_error) begin
+        if (!write_waiting) begin
+          next_state = IDLE;
+        end else if (core_rst || write_error) begin
           next_state = WRITE_RESPONSE;
           next_error = 1'b1;
         end else begin
@@ -96,7 +104,9 @@ module dm_axil_slave (
         end
       end
       READ_ACCEPT: begin
-        if (core_rst || read_error) begin
+        if (!read_waiting) begin
+          next_state = IDLE;
+        end else if (core_rst || read_error) begin
           next_state = READ_RESPONSE;
           next_error = 1'b1;
         end else begin
@@ -168,35 +178,31 @@ module dm_axil_slave (
   always_ff @(posedge axil_clk) begin
     if (axil_rst || core_rst) begin
       last_was_read <= 1'b1;
-    end else if (state == WRITE_ACCEPT) begin
+    end else if (write_taken) begin
       last_was_read <= 1'b0;
-    end else if (state == READ_ACCEPT) begin
+    end else if (read_taken) begin
       last_was_read <= 1'b1;
     end
   end
 
   // Step the request tag
   // Clear the tag during a core reset, as the core clears its own copy. Step
-  // it on every request and on entry to an AXI reset, so that a late response
-  // to a request from before the reset never matches.
-  always_ff @(posedge axil_clk) begin
-    reset_seen <= axil_rst;
-  end
-
+  // it on every request and never on an AXI reset, so that the core's tag
+  // never catches up with it. A late response to a request cut off by an AXI
+  // reset then carries an older tag than the next request and never matches.
+  // The tag wraps onto a request that the core still works on only after
+  // four requests cut off by AXI resets, which take far longer than the core
+  // takes to answer one.
   always_ff @(posedge axil_clk) begin
     if (core_rst) begin
       req_tag <= 2'd0;
-    end else if (axil_rst) begin
-      if (!reset_seen) begin
-        req_tag <= req_tag + 2'd1;
-      end
-    end else if (next_state == REQUEST && state != REQUEST) begin
+    end else if (!axil_rst && next_state == REQUEST && state != REQUEST) begin
       req_tag <= req_tag + 2'd1;
     end
   end
 
   // Capture the accepted transfer
-  assign load_request = state == WRITE_ACCEPT || state == READ_ACCEPT;
+  assign load_request = write_taken || read_taken;
 
   dm_clock_gate u_gate_request (
     .clk     (axil_clk),

@@ -138,7 +138,6 @@ module dm_regs #(
   logic            response_clk;
   logic            table_clk;
 
-  logic            clear_pending;
   logic            flush_pending;
   logic            soft_pending;
   logic [2:0]      soft_count;
@@ -435,23 +434,23 @@ module dm_regs #(
     end
   end
 
-  // Issue commands, snapshot first
+  // Issue commands
+  // Snapshot and clear act at the same edge, so that the counters copy and
+  // restart together and each event lands in exactly one of the two.
   assign cmd_write = write_ok && select == SEL_CMD;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_snapshot <= 1'b0;
-      clear_pending <= 1'b0;
+      count_clear <= 1'b0;
       flush_pending <= 1'b0;
       soft_pending <= 1'b0;
-      count_clear <= 1'b0;
       rx_flush <= 1'b0;
     end else begin
       count_snapshot <= cmd_write && op_wdata[2];
-      clear_pending <= cmd_write && op_wdata[3];
+      count_clear <= cmd_write && op_wdata[3];
       flush_pending <= cmd_write && op_wdata[1];
       soft_pending <= cmd_write && op_wdata[0];
-      count_clear <= clear_pending;
       rx_flush <= flush_pending;
     end
   end

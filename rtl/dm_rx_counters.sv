@@ -30,8 +30,9 @@ module dm_rx_counters (
   assign reset_or_clear = rst | clear;
 
   // Register the counts near the counters
+  // A clear keeps the word in flight, which then counts after the clear.
   always_ff @(posedge clk) begin
-    if (reset_or_clear) begin
+    if (rst) begin
       add_valid <= 1'b0;
     end else begin
       add_valid <= count_valid;
@@ -70,9 +71,13 @@ module dm_rx_counters (
 
     assign low_sum = {1'b0, low} + {20'd0, increment[n]};
 
+    // Restart from the word being added when the clear comes with one
     always_ff @(posedge low_clk) begin
-      if (reset_or_clear) begin
+      if (rst) begin
         low <= '0;
+        carry <= 1'b0;
+      end else if (clear) begin
+        low <= add_valid ? 24'(increment[n]) : '0;
         carry <= 1'b0;
       end else if (add_valid) begin
         low <= low_sum[23:0];

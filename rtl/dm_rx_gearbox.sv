@@ -85,10 +85,15 @@ module dm_rx_gearbox (
   assign skid_load = push & ~egress_free;
   assign skid_valid_next = skid_valid ? ~egress_free : skid_load;
 
+  // Keep a beat that a soft reset finds at the port until it is taken
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       residue_bits <= 7'd0;
       pay_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (flush) begin
+      residue_bits <= 7'd0;
+      pay_valid <= pay_valid & ~pay_ready;
       skid_valid <= 1'b0;
     end else begin
       residue_bits <= residue_bits_next;

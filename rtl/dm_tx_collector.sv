@@ -19,7 +19,6 @@ module dm_tx_collector #(
   output logic                 busy
 );
 
-  logic             clear;
   logic [LANES-1:0] pointer;
   logic [LANES-1:0] pointer_next;
   logic [127:0]     selected;
@@ -32,8 +31,6 @@ module dm_tx_collector #(
   logic             skid_valid_next;
   logic             egress_clk;
   logic             skid_clk;
-
-  assign clear = rst | flush;
 
   // Select the lane in turn from the one-hot pointer
   always_comb begin
@@ -54,11 +51,17 @@ module dm_tx_collector #(
 
   // Update control state. The lane ready is a flop, so the port ready goes no
   // further than this band.
+  // Keep a beat that a soft reset finds at the port until it is taken
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       pointer <= LANES'(1);
       lane_ready <= '0;
       amp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (flush) begin
+      pointer <= LANES'(1);
+      lane_ready <= '0;
+      amp_valid <= amp_valid & ~amp_ready;
       skid_valid <= 1'b0;
     end else begin
       pointer <= pointer_next;

@@ -72,10 +72,11 @@ module dm_tx_histogram (
     end
   end
 
-  // Track the beats through the pipeline. A clear drops beats in flight,
-  // because they left before the clear.
+  // Track the beats through the pipeline
+  // A clear keeps the beats in flight. The snapshot taken with it copies the
+  // counters before they hold these beats, so the counts after the clear do.
   always_ff @(posedge clk) begin
-    if (reset_or_clear) begin
+    if (rst) begin
       taken_seen <= 1'b0;
       count_valid <= 1'b0;
     end else begin
@@ -124,9 +125,13 @@ module dm_tx_histogram (
 
     assign low_sum = {1'b0, low} + {18'd0, level_count[level]};
 
+    // Restart from the beat being added when the clear comes with one
     always_ff @(posedge low_clk) begin
-      if (reset_or_clear) begin
+      if (rst) begin
         low <= '0;
+        carry <= 1'b0;
+      end else if (clear) begin
+        low <= count_valid ? 24'(level_count[level]) : '0;
         carry <= 1'b0;
       end else if (count_valid) begin
         low <= low_sum[23:0];

@@ -329,7 +329,7 @@ module control_tb;
     end
     if (monitors_on && !rst && count_clear) begin
       clear_pulses <= clear_pulses + 1;
-      clear_after_snapshot <= core_cycle - last_snapshot_cycle;
+      clear_after_snapshot <= count_snapshot ? 0 : core_cycle - last_snapshot_cycle;
     end
     if (monitors_on && !rst && rx_flush) begin
       rx_flush_pulses <= rx_flush_pulses + 1;
@@ -738,7 +738,7 @@ module control_tb;
     count_before = snap_count[7][31:0];
     write_check(16'h0010, 32'hC, OKAY);
     check(snapshot_pulses == snapshot_before + 2 && clear_pulses == clear_before + 1, "snapshot or clear pulse count");
-    check(clear_after_snapshot == 1, $sformatf("clear came %0d cycles after the snapshot", clear_after_snapshot));
+    check(clear_after_snapshot == 0, $sformatf("clear came %0d cycles after the snapshot", clear_after_snapshot));
     read_value(16'h0100 + 16'(8 * 7), value);
     check(value > count_before, "snapshot with clear lost the count before the clear");
     write_check(16'h0010, 32'h4, OKAY);
