@@ -141,9 +141,10 @@ The tables must make this sum the same for every entry of the class and make
 not check this. A group is at most 40 bits wide.
 
 Payload words are packed densely into the payload streams. Bit ``s`` of a
-stream (counted from the first bit after reset or soft reset) is bit
-``s mod 128`` of beat ``floor(s / 128)``, and bit ``k`` of word ``n`` is
-stream bit ``n * P + k``.
+stream (counted from the first bit after a reset, a soft reset or, on RX, a
+``FLUSH``) is bit ``s mod 128`` of beat ``floor(s / 128)``, and bit ``k``
+of word ``n`` is stream bit ``n * P + k``. After a ``FLUSH`` the next RX
+word therefore starts at bit 0 of a new beat.
 
 Inverse tables
 ~~~~~~~~~~~~~~
@@ -372,12 +373,16 @@ entries and 7 for length errors.
 ``STATUS.idle`` is 1 when ``run`` is 0 and no word is anywhere between the
 ingress registers and the output ports. The residues of both gearboxes do
 not count: the TX gearbox can hold bits of an incomplete word, and the RX
-gearbox bits of a partial beat. Their sizes are in ``STATUS``.
+gearbox bits of a partial beat. Their sizes are in ``STATUS``. A beat that
+waits at an output port, a flushed one included, is a word inside, so
+``idle`` stays 0 until it is taken.
 
 ``CMD`` bits act once, in the order below, when written with 1:
 
 * ``SNAPSHOT`` copies every counter into the ``COUNT`` registers in one
   cycle, so a pair of ``COUNT_LO`` and ``COUNT_HI`` reads is consistent.
+  The snapshot holds every event before the handshake of the ``CMD`` write
+  and none after its response.
 * ``CLEAR`` sets every counter to 0. With ``SNAPSHOT`` in the same write,
   the snapshot holds the values from before the clear, and every event is
   counted in exactly one of the snapshot and the counters after the clear.
@@ -386,9 +391,12 @@ gearbox bits of a partial beat. Their sizes are in ``STATUS``.
 * ``SOFT_RESET`` empties the datapath, including both gearbox residues,
   and keeps ``run``, the other registers, the counters and the tables. A
   beat that waits at ``tx_amp`` or ``rx_pay`` is kept, valid and unchanged,
-  until it is taken. The bit clears itself. The soft reset lasts 4 cycles of
-  ``clk`` and touches no register or table, so the next transfer can follow
-  at once.
+  until it is taken. Beats taken before the response of the ``CMD`` write
+  may be dropped, and the first beat taken after it is bit 0 of the new
+  stream. With the lanes idle, ``tx_pay_ready`` is low for 5 cycles of
+  ``clk`` and ``rx_amp_ready`` for 7. The bit clears itself, and the soft
+  reset touches no register or table, so the next transfer can follow at
+  once.
 
 Tables
 ~~~~~~
@@ -418,7 +426,9 @@ Tables
 Bits above an entry read 0 and are ignored on write. Table writes go to
 every lane. A write of a low half of the inverse SRAM
 is held in a staging register, and a write of a high half writes the whole
-word, with the staged low half, to every lane. Table reads return the
+word, with the staged low half, to every lane. The staging register keeps
+its low half until the next low-half write, so a second high-half write
+uses it again. Like the tables, it has no reset. Table reads return the
 entry of the lane in ``LANE_SEL``, and each inverse SRAM half is read on
 its own. Top tables and SRAMs have no reset and keep their contents
 through every reset while the supply is on.
@@ -438,8 +448,8 @@ A transfer gets SLVERR and has no effect when:
 * it writes ``CMD`` with ``FLUSH`` while ``run`` is 1 or ``idle`` is 0, or
   with ``FLUSH`` and ``SOFT_RESET`` together.
 
-Reads of registers and writes of ``CTRL`` and ``CMD`` are taken at any
-time.
+Reads of registers and writes of ``CTRL``, ``CMD`` and ``LANE_SEL`` are
+taken at any time.
 
 Operation
 ~~~~~~~~~
@@ -455,10 +465,16 @@ set ``run``. To change the format:
 #. write the format registers and the tables;
 #. set ``run``.
 
-Clearing ``run`` lowers ``tx_pay_ready`` and ``rx_amp_ready`` before the
-next beat. Complete words already in the block are mapped and leave; the
-bits of an incomplete TX word wait in the TX gearbox. Setting ``run`` again
-with the same format continues both streams without a gap.
+Write the format registers only while both residues are empty, that is
+after a reset or a ``SOFT_RESET``. A format write while a residue is held
+is not refused, and the residue is then mapped with the format registers
+as they stand.
+
+Clearing ``run`` lowers ``tx_pay_ready`` and ``rx_amp_ready``, and no beat
+is taken after the response of the ``CTRL`` write. Complete words already
+in the block are mapped and leave; the bits of an incomplete TX word wait
+in the TX gearbox. Setting ``run`` again with the same format continues
+both streams without a gap.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -468,9 +484,10 @@ address and data together: ``axil_awready`` and ``axil_wready`` rise in the
 same cycle, when both valids are high. It accepts the next transfer after
 the response of the last one has been taken. When a write and a read are
 both waiting, the slave takes the kind that it did not take last, starting
-with the write after a reset. Transfers to one register or table entry
-therefore take effect in the order in which the slave accepts them, and a
-read returns the value after every write accepted before it.
+with the write after a core or an AXI reset (a ``SOFT_RESET`` does not
+count). Transfers to one register or table entry therefore take effect in
+the order in which the slave accepts them, and a read returns the value
+after every write accepted before it.
 
 Clocks and resets
 -----------------
@@ -513,8 +530,9 @@ after that.
    * - both asserted together (power-on)
      - As both of the above. The divider stops, so ``axil_aclk`` stops. The
        format registers and ``LANE_SEL`` take their power-on values. The
-       slave stays in reset until ``axil_aclk`` has made four rising edges
-       after both resets end.
+       slave takes no transfer at the first four rising edges of
+       ``axil_aclk`` after ``axil_rst_n`` is sampled high, nor before the
+       core reset ends.
    * - ``CMD.SOFT_RESET``
      - The datapath and both gearbox residues are cleared for a few cycles,
        with ``tx_pay_ready`` and ``rx_amp_ready`` low. A beat that waits at
