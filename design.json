@@ -71,7 +71,11 @@
       "+test=resets",
       "+test=control",
       "+test=wide",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=snapshot_clear",
+      "+test=soft_reset_hold",
+      "+test=axil_withdrawn",
+      "+test=axil_reset_tags"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1890,6 +1890,547 @@ module arete_dm_tb;
     run_streams("ps64_p112 after the offsets", 20000);
   endtask
 
+  // SNAPSHOT with CLEAR against counts in flight
+
+  function automatic int level_count(logic [127:0] beat, int level);
+    int count;
+    count = 0;
+    for (int a = 0; a < 64; a++) begin
+      if (beat[2 * a +: 2] == 2'(level)) count++;
+    end
+    return count;
+  endfunction
+
+  // Write one register and raise tx_amp_ready for the single clk edge
+  // ready_edge, counting edges from the one after the write is presented.
+  // A ready_edge of 0 leaves tx_amp_ready low. The response is taken in
+  // the same loop because it can come before that edge.
+  task automatic write_with_ready(input logic [15:0] address, input logic [31:0] data, input int ready_edge,
+                                  output int accept_edge, output int accept_cycle, output logic [1:0] response);
+    int edge_count;
+    bit accepted;
+    bit answered;
+    edge_count = 0;
+    accepted = 1'b0;
+    answered = 1'b0;
+    accept_edge = -1;
+    accept_cycle = -1;
+    response = 2'bxx;
+    axi_drive_point();
+    axil_awaddr = address;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    while (!answered || edge_count < ready_edge) begin
+      @(posedge clk);
+      edge_count++;
+      if (axil_aclk === 1'b0 && accepted && !answered && axil_bvalid === 1'b1) begin
+        answered = 1'b1;
+        response = axil_bresp;
+      end
+      if (axil_aclk === 1'b0 && !accepted && axil_awready === 1'b1 && axil_wready === 1'b1) begin
+        accepted = 1'b1;
+        accept_edge = edge_count;
+        accept_cycle = cycle;
+      end
+
+      // ready high for the edge after this one only
+      if (ready_edge > 0 && edge_count == ready_edge - 1) begin
+        set_pacing(TX_OUT, 0, 0, 0);
+      end
+      if (ready_edge > 0 && edge_count == ready_edge) begin
+        set_pacing(TX_OUT, 100, 0, 0);
+      end
+      if (edge_count > 2 * AXI_TIMEOUT) begin
+        fail($sformatf("AXI timeout on the write of %04h", address));
+        finish_bench();
+      end
+      @(negedge clk);
+      if (accepted) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_output_valid(int s, int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if ((s == TX_OUT ? tx_amp_valid : rx_pay_valid) === 1'b1) break;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s_valid never rose", stream_name(s)));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Word k waits at a stalled tx_amp and is taken k cycles after the
+  // handshake of a SNAPSHOT with CLEAR. Its levels must be counted once,
+  // in the snapshot or in the count after the clear.
+  task automatic snapshot_clear_case(int k);
+    int accept_edge;
+    int accept_cycle;
+    int taken;
+    int total;
+    bit wrong;
+    logic [1:0] response;
+    logic [47:0] snapshot_count [4];
+    logic [47:0] later_count [4];
+    int expected [4];
+
+    // hold word k at tx_amp
+    set_pacing(TX_OUT, 100, 0, 0);
+    stream_end[TX_IN] = ((k + 1) * payload_bits + 127) / 128;
+    stream_end[TX_OUT] = k + 1;
+    wait_output_valid(TX_OUT, 2000);
+
+    // Clear first, and reuse its handshake edge to place the beat, since
+    // the slave answers both writes from the same idle state.
+    write_with_ready(CMD, CLEAR, 0, accept_edge, accept_cycle, response);
+    if (response !== OKAY) fail($sformatf("k %0d: CLEAR response %0d", k, response));
+    if (accept_edge + k < 2) begin
+      fail($sformatf("k %0d: write taken at edge %0d, too early to place the beat", k, accept_edge));
+      return;
+    end
+    write_with_ready(CMD, SNAPSHOT | CLEAR, accept_edge + k, accept_edge, accept_cycle, response);
+    if (response !== OKAY) fail($sformatf("k %0d: SNAPSHOT with CLEAR response %0d", k, response));
+    taken = handshake_cycle[TX_OUT][k] - accept_cycle;
+    if (handshake_cycle[TX_OUT][k] < 0 || taken != k) begin
+      fail($sformatf("k %0d: beat taken %0d cycles after the write", k, taken));
+    end
+
+    // read the snapshot, then the count after the clear
+    for (int level = 0; level < 4; level++) begin
+      read_counter(level, snapshot_count[level]);
+    end
+    wait_count(TX_OUT, k + 1, 2000);
+    write_reg(CMD, SNAPSHOT);
+    for (int level = 0; level < 4; level++) begin
+      read_counter(level, later_count[level]);
+    end
+
+    // compare with the beat
+    wrong = 1'b0;
+    total = 0;
+    for (int level = 0; level < 4; level++) begin
+      expected[level] = level_count(tx_amp[k], level);
+      total += int'(snapshot_count[level] + later_count[level]);
+      if (snapshot_count[level] + later_count[level] != 48'(expected[level])) wrong = 1'b1;
+    end
+    note($sformatf("k %2d: beat levels %0d %0d %0d %0d, snapshot %0d %0d %0d %0d, after the clear %0d %0d %0d %0d", k,
+                   expected[0], expected[1], expected[2], expected[3], snapshot_count[0], snapshot_count[1],
+                   snapshot_count[2], snapshot_count[3], later_count[0], later_count[1], later_count[2],
+                   later_count[3]));
+    if (wrong || total != 64) begin
+      fail($sformatf("k %0d: snapshot plus count after the clear holds %0d of the beat's 64 amplitudes", k, total));
+    end
+  endtask
+
+  // SNAPSHOT with CLEAR written repeatedly in steady traffic of an error
+  // case. The snapshots and the last count must add up to the case totals.
+  task automatic snapshot_clear_traffic();
+    logic [7:0] top_fwd_kept [256];
+    logic [8:0] top_inv_kept [256];
+    logic [31:0] fwd_ram_kept [256];
+    logic [63:0] inv_ram_kept [256];
+    logic [31:0] format_kept [10];
+    logic [47:0] value;
+    logic [47:0] totals [8];
+    bit wrong;
+    int writes;
+
+    note("SNAPSHOT with CLEAR in traffic");
+    set_run(1'b0);
+    wait_idle();
+    soft_reset();
+
+    // The error case shares the tables of ps64_p112, so they are written
+    // again only if the case files differ.
+    top_fwd_kept = top_fwd;
+    top_inv_kept = top_inv;
+    fwd_ram_kept = fwd_ram;
+    inv_ram_kept = inv_ram;
+    format_kept = format_values;
+    read_case("ps64_p112_err");
+    if (top_fwd != top_fwd_kept || top_inv != top_inv_kept || fwd_ram != fwd_ram_kept || inv_ram != inv_ram_kept
+        || format_values != format_kept) begin
+      note("loading the tables of ps64_p112_err");
+      write_format();
+      write_tables();
+    end
+
+    // The case fills whole payload beats, so it can be sent again without
+    // a soft reset and the streams stay aligned.
+    if ((words * payload_bits) % 128 != 0) begin
+      fail("ps64_p112_err does not fill whole payload beats");
+      finish_bench();
+    end
+
+    // Send the case five times in both directions. Each pass writes
+    // SNAPSHOT with CLEAR from a later RX word on, again after each
+    // readout, and once more after the pass.
+    write_reg(CMD, CLEAR);
+    steady_pacing();
+    set_run(1'b1);
+    for (int pass = 0; pass < 5; pass++) begin
+      arm_streams();
+      start_streams();
+      foreach (totals[n]) totals[n] = '0;
+      writes = 0;
+      wait_count(RX_IN, 10 + 25 * pass, 4000);
+      while (!streams_done()) begin
+        write_reg(CMD, SNAPSHOT | CLEAR);
+        writes++;
+        for (int n = 0; n < 8; n++) begin
+          read_counter(n, value);
+          totals[n] += value;
+        end
+        note($sformatf("pass %0d: SNAPSHOT with CLEAR %0d near rx_amp word %0d, invalid bottom %0d so far", pass,
+                       writes, stream_next[RX_IN], totals[4]));
+        if (writes > 100) begin
+          fail("streams not done after 100 snapshots");
+          finish_bench();
+        end
+      end
+
+      // let the last beats be counted
+      wait_cycles(20);
+      write_reg(CMD, SNAPSHOT | CLEAR);
+      for (int n = 0; n < 8; n++) begin
+        read_counter(n, value);
+        totals[n] += value;
+      end
+
+      // compare with the case
+      wrong = 1'b0;
+      for (int n = 0; n < 8; n++) begin
+        if (totals[n] !== counts[n]) wrong = 1'b1;
+      end
+      note($sformatf("pass %0d: counters 0 to 7 add up to %0d %0d %0d %0d %0d %0d %0d %0d", pass, totals[0],
+                     totals[1], totals[2], totals[3], totals[4], totals[5], totals[6], totals[7]));
+      if (wrong) begin
+        fail($sformatf("pass %0d: counts lost or doubled by %0d SNAPSHOT with CLEAR writes, the case gives %0d %0d %0d %0d %0d %0d %0d %0d",
+                       pass, writes, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6], counts[7]));
+      end
+    end
+  endtask
+
+  task automatic test_snapshot_clear();
+    load_case("ps64_p112");
+    arm_streams();
+    stream_end[TX_IN] = 0;
+    stream_end[TX_OUT] = 0;
+    stream_end[RX_IN] = 0;
+    stream_end[RX_OUT] = 0;
+    set_pacing(TX_OUT, 100, 0, 0);
+    start_streams();
+    set_run(1'b1);
+
+    // sweep the beat across the snapshot and the clear
+    note("beat taken k cycles after SNAPSHOT with CLEAR");
+    for (int k = 0; k < 30; k++) begin
+      snapshot_clear_case(k);
+    end
+
+    snapshot_clear_traffic();
+  endtask
+
+  // Soft reset with beats waiting at the outputs
+
+  // Check that the beats waiting at the given outputs stay valid and hold
+  // the data the scoreboard expects for the given cycles, then take them.
+  task automatic hold_then_take(bit tx, bit rx, int cycles);
+    logic [127:0] tx_data;
+    logic [127:0] rx_data;
+    int tx_count;
+    int rx_count;
+    int waited;
+    bit tx_bad;
+    bit rx_bad;
+    tx_count = stream_next[TX_OUT];
+    rx_count = stream_next[RX_OUT];
+    tx_data = stream_data[TX_OUT][tx_count];
+    rx_data = stream_data[RX_OUT][rx_count];
+    tx_bad = 1'b0;
+    rx_bad = 1'b0;
+    for (int i = 1; i <= cycles; i++) begin
+      @(posedge clk);
+      if (tx && !tx_bad && (tx_amp_valid !== 1'b1 || tx_amp_data !== tx_data)) begin
+        fail($sformatf("tx_amp beat withdrawn or changed %0d cycles after the soft reset response", i));
+        tx_bad = 1'b1;
+      end
+      if (rx && !rx_bad && (rx_pay_valid !== 1'b1 || rx_pay_data !== rx_data)) begin
+        fail($sformatf("rx_pay beat withdrawn or changed %0d cycles after the soft reset response", i));
+        rx_bad = 1'b1;
+      end
+    end
+
+    // take them
+    if (tx) set_pacing(TX_OUT, 0, 0, 0);
+    if (rx) set_pacing(RX_OUT, 0, 0, 0);
+    waited = 0;
+    while ((tx && stream_next[TX_OUT] == tx_count) || (rx && stream_next[RX_OUT] == rx_count)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("held beat never taken (tx_amp %0d, rx_pay %0d)", stream_next[TX_OUT] - tx_count,
+                       stream_next[RX_OUT] - rx_count));
+        return;
+      end
+    end
+    note($sformatf("held beats taken after %0d cycles of ready", waited));
+  endtask
+
+  task automatic test_soft_reset_hold();
+    logic [31:0] status;
+    int polls;
+    load_case("ps64_p112");
+
+    // one RX word waits in the RX gearbox
+    note("format change with the framer not ready");
+    arm_streams();
+    stream_end[TX_IN] = 0;
+    stream_end[TX_OUT] = 0;
+    stream_end[RX_IN] = 1;
+    stream_end[RX_OUT] = 1;
+    stream_data[RX_OUT][0] = rx_pay[0] & ((128'h1 << payload_bits) - 1);
+    set_pacing(RX_OUT, 100, 0, 0);
+    start_streams();
+    set_run(1'b1);
+    wait_count(RX_IN, 1, 4000);
+    set_run(1'b0);
+    wait_idle();
+    read_expect(STATUS, status_value(1'b1, 1'b0, 0, payload_bits));
+
+    // FLUSH and wait for the RX residue to reach 0
+    write_reg(CMD, FLUSH);
+    wait_output_valid(RX_OUT, 400);
+    polls = 0;
+    do begin
+      read_reg(STATUS, status);
+      polls++;
+      if (polls > 100) begin
+        fail($sformatf("RX residue not 0 after FLUSH (STATUS %08h)", status));
+        finish_bench();
+      end
+    end while (status[22:16] !== 7'h0);
+    note($sformatf("flushed beat waiting at rx_pay, STATUS %08h", status));
+
+    // soft reset, then the framer takes the beat 20 cycles later
+    write_reg(CMD, SOFT_RESET);
+    hold_then_take(1'b0, 1'b1, 20);
+    if (stream_next[RX_OUT] != 1) begin
+      fail("the framer did not receive the flushed RX residue");
+    end
+    wait_idle();
+    read_expect(STATUS, status_value(1'b1, 1'b0, 0, 0));
+
+    // fresh streams after the soft reset
+    arm_streams();
+    limit_words(8);
+    set_run(1'b1);
+    run_streams("ps64_p112 after the format change", 4000);
+
+    // beats waiting at both outputs with run = 1
+    note("soft reset with run = 1 and both outputs stalled");
+    arm_streams();
+    stream_end[TX_IN] = 1;
+    stream_end[TX_OUT] = 1;
+    stream_end[RX_IN] = 2;
+    stream_end[RX_OUT] = 1;
+    set_pacing(TX_OUT, 100, 0, 0);
+    set_pacing(RX_OUT, 100, 0, 0);
+    start_streams();
+    wait_output_valid(TX_OUT, 400);
+    wait_output_valid(RX_OUT, 400);
+    write_reg(CMD, SOFT_RESET);
+    hold_then_take(1'b1, 1'b1, 20);
+    if (stream_next[TX_OUT] != 1 || stream_next[RX_OUT] != 1) begin
+      fail($sformatf("beats lost by the soft reset: tx_amp %0d of 1, rx_pay %0d of 1", stream_next[TX_OUT],
+                     stream_next[RX_OUT]));
+    end
+
+    // The residues behind those beats were cleared, so the streams start again at bit 0
+    arm_streams();
+    steady_pacing();
+    limit_words(8);
+    run_streams("ps64_p112 after the soft reset with run = 1", 4000);
+  endtask
+
+  // AXI transfers withdrawn by the AXI reset
+
+  // Present a write of value to LANE_SEL, or a read of it, at an AXI drive
+  // point, and withdraw it with axil_rst_n and the valids falling together
+  // at the fall-th clk falling edge after that. Edges 1, 2 and 3 make the
+  // pin first sampled low at the next AXI edge, at the clk edge after it
+  // and at the AXI edge after that. No response may appear.
+  task automatic withdrawn_transfer(bit write, int fall, logic [31:0] value);
+    int edge_count;
+    int released;
+    int responses;
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
+    edge_count = 0;
+    released = -1;
+    responses = 0;
+    axi_drive_point();
+    if (write) begin
+      axil_awaddr = LANE_SEL;
+      axil_wdata = value;
+      axil_wstrb = 4'hF;
+      axil_awvalid = 1'b1;
+      axil_wvalid = 1'b1;
+    end else begin
+      axil_araddr = LANE_SEL;
+      axil_arvalid = 1'b1;
+    end
+    while (released < 0 || edge_count < released + 24) begin
+      @(posedge clk);
+      edge_count++;
+      if (edge_count == 2 && axil_aclk !== 1'b0) begin
+        fail("the second clk edge after an AXI drive point is not an AXI edge");
+      end
+      if (axil_bvalid === 1'b1 || axil_rvalid === 1'b1) begin
+        if (responses == 0) begin
+          note($sformatf("bvalid %b rvalid %b at clk edge %0d after the withdrawn %s", axil_bvalid, axil_rvalid,
+                         edge_count, kind));
+        end
+        responses++;
+      end
+      if (axil_aclk === 1'b0 && ((axil_awvalid && axil_awready === 1'b1 && axil_wready === 1'b1)
+                                 || (axil_arvalid && axil_arready === 1'b1))) begin
+        fail($sformatf("transfer accepted at clk edge %0d, before the reset could withdraw it", edge_count));
+      end
+      if (released < 0 && edge_count - fall >= 6) begin
+        check_axil_in_reset(edge_count - fall);
+      end
+      @(negedge clk);
+
+      // reset the master with the slave
+      if (edge_count == fall) begin
+        axil_rst_n = 1'b0;
+        axil_reset_window = 1'b1;
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+      end
+      if (released < 0 && edge_count >= fall + 12 && axil_aclk === 1'b1) begin
+        axil_rst_n = 1'b1;
+        axil_reset_window = 1'b0;
+        released = edge_count;
+      end
+    end
+    if (responses > 0) begin
+      fail($sformatf("%s withdrawn by a reset first sampled %0d clk cycles after its first AXI edge got a response in %0d cycles",
+                     kind, fall - 1, responses));
+    end
+  endtask
+
+  // LANE_SEL is set to 2 before each case, and the read before a withdrawn
+  // read returns ID, so a late or old answer shows.
+  task automatic test_axil_withdrawn();
+    string what;
+    for (int write = 1; write >= 0; write--) begin
+      for (int fall = 1; fall <= 3; fall++) begin
+        if (write) begin
+          what = "write of 9 to";
+        end else begin
+          what = "read of";
+        end
+        note($sformatf("%s LANE_SEL withdrawn, axil_rst_n first sampled low %0d clk cycles after its first AXI edge",
+                       what, fall - 1));
+        write_reg(LANE_SEL, 2);
+        read_expect(ID, ID_VALUE);
+        withdrawn_transfer(write[0], fall, 9);
+        read_expect(LANE_SEL, 2);
+      end
+    end
+  endtask
+
+  // AXI resets with no transfer between
+
+  // Assert axil_rst_n alone count times for 8 to 12 cycles each. Gaps of
+  // 17 to 60 cycles let the slave leave reset in between, and close gaps
+  // of 2 and 5 cycles do not.
+  task automatic axil_reset_series(int count, bit close);
+    int lengths [5];
+    int gaps [6];
+    lengths = '{8, 12, 10, 9, 11};
+    if (close) begin
+      gaps = '{2, 5, 2, 5, 2, 5};
+    end else begin
+      gaps = '{17, 60, 24, 45, 33, 20};
+    end
+    for (int r = 0; r < count; r++) begin
+      if (r > 0) begin
+        wait_cycles(gaps[(r - 1) % 6]);
+      end else begin
+        @(negedge clk);
+      end
+      axil_rst_n = 1'b0;
+      axil_reset_window = 1'b1;
+      for (int i = 1; i <= lengths[r % 5]; i++) begin
+        @(posedge clk);
+        if (i >= 6) check_axil_in_reset(i);
+      end
+      @(negedge clk);
+      axil_rst_n = 1'b1;
+      axil_reset_window = 1'b0;
+    end
+  endtask
+
+  // The last read before the resets returns 7 from TOP_WIDTH and LANE_SEL
+  // holds 2, so an old response or a lost write shows.
+  task automatic reset_series_case(int count, bit close, bit core_first, bit drop_first, bit read_first);
+    string what;
+    what = $sformatf("%0d AXI resets", count);
+    if (close) what = {what, " close together"};
+    if (core_first) what = {"core reset, then ", what};
+    if (drop_first) what = {what, " dropping a read"};
+    if (read_first) begin
+      what = {what, ", then a read"};
+    end else begin
+      what = {what, ", then a write"};
+    end
+    note(what);
+    write_reg(LANE_SEL, 2);
+    read_expect(TOP_WIDTH, 7);
+    if (drop_first) begin
+      start_read(TOP_WIDTH);
+    end
+    if (core_first) begin
+      core_reset(12, 1'b0);
+    end
+    axil_reset_series(count, close);
+    axil_rready = 1'b1;
+    if (read_first) begin
+      read_expect(LANE_SEL, 2);
+    end
+    write_reg(LANE_SEL, 8);
+    read_expect(LANE_SEL, 8);
+  endtask
+
+  task automatic test_axil_reset_tags();
+    int series [6];
+    write_reg(TOP_WIDTH, 7);
+    series = '{1, 2, 3, 4, 5, 7};
+    foreach (series[i]) begin
+      reset_series_case(series[i], 1'b0, 1'b0, 1'b0, 1'b0);
+      reset_series_case(series[i], 1'b0, 1'b0, 1'b0, 1'b1);
+    end
+    reset_series_case(5, 1'b1, 1'b0, 1'b0, 1'b0);
+    reset_series_case(5, 1'b1, 1'b0, 1'b0, 1'b1);
+    reset_series_case(3, 1'b0, 1'b1, 1'b0, 1'b0);
+    reset_series_case(3, 1'b0, 1'b1, 1'b0, 1'b1);
+    reset_series_case(3, 1'b0, 1'b0, 1'b1, 1'b0);
+    reset_series_case(3, 1'b0, 1'b0, 1'b1, 1'b1);
+  endtask
+
   // Main
 
   initial begin
@@ -1958,6 +2499,10 @@ module arete_dm_tb;
       "control": test_control();
       "wide": test_wide();
       "offsets": test_offsets();
+      "snapshot_clear": test_snapshot_clear();
+      "soft_reset_hold": test_soft_reset_hold();
+      "axil_withdrawn": test_axil_withdrawn();
+      "axil_reset_tags": test_axil_reset_tags();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
