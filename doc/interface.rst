@@ -391,9 +391,9 @@ waits at an output port, a flushed one included, is a word inside, so
 * ``SOFT_RESET`` empties the datapath, including both gearbox residues,
   and keeps ``run``, the other registers, the counters and the tables. A
   beat that waits at ``tx_amp`` or ``rx_pay`` is kept, valid and unchanged,
-  until it is taken. Beats taken before the response of the ``CMD`` write
-  may be dropped, and the first beat taken after it is bit 0 of the new
-  stream. With the lanes idle, ``tx_pay_ready`` is low for 5 cycles of
+  until it is taken. Beats taken on ``tx_pay`` and ``rx_amp`` before the
+  response of the ``CMD`` write may be dropped, and the first beat taken
+  there after it is bit 0 of the new stream. With the lanes idle, ``tx_pay_ready`` is low for 5 cycles of
   ``clk`` and ``rx_amp_ready`` for 7. The bit clears itself, and the soft
   reset touches no register or table, so the next transfer can follow at
   once.
