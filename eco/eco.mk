@@ -75,16 +75,20 @@ equivalence-b0-bad-input: eco
 	@grep -q "failed with exit 1 " $(B0_DAMAGED)/rtl.log || { echo "equivalence-b0-bad-input: FAIL, no difference to the RTL was proven"; exit 1; }
 	@echo "equivalence-b0-bad-input: PASS, the damaged netlist differs from A0 and from the RTL"
 
-# Own checks on B0, with the parasitics of B0's sign-off, and the change count
+# Own checks on B0, with the parasitics of B0's sign-off, the change count and the frozen macros and power grid
 checks-b0: eco
 	@status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) checks CHECK_LAYOUT=$(ECO_FINAL).def CHECK_SPEF_DIR=$(B0_SPEF_DIR) CHECKS=$(B0_CHECKS) \
 		NETLIST=$(A0_SYNTH_DIR)/$(DESIGN).v || status=1; \
 	$(CHECK_RUN) b0_changes $(B0_CHECKS)/b0_changes.log $(PYTHON) eco/count_changes.py \
 		$(A0_FINAL_DIR)/$(DESIGN).def $(ECO_FINAL).def --list $(B0_CHECKS)/changed.txt || status=1; \
+	$(CHECK_RUN) b0_frozen $(B0_CHECKS)/b0_frozen.log $(PYTHON) eco/check_frozen.py \
+		$(A0_FINAL_DIR)/$(DESIGN).def $(ECO_FINAL).def || status=1; \
 	echo "checks-b0: status $$status"; exit $$status
 
-# The change count must fail on a copy of B0 in which 4% of the cells moved one site
+# The change count must fail on a copy of B0 in which 4% of the cells moved one site, and the frozen check on
+# copies with a macro moved one site, an M5 or M6 strap cut to half and an M1 or M2 rail taken out
+FROZEN_DAMAGE := macro strap rail
 checks-b0-bad-input: eco
 	@mkdir -p $(B0_CHECKS)/bad_inputs
 	@$(PYTHON) eco/move_cells.py $(ECO_FINAL).def $(B0_CHECKS)/bad_inputs/moved.def 25
@@ -92,7 +96,17 @@ checks-b0-bad-input: eco
 		> $(B0_CHECKS)/bad_inputs/moved.log 2>&1; then \
 		echo "checks-b0-bad-input: FAIL, the count passed the moved copy"; exit 1; fi
 	@grep -E "^FAIL" $(B0_CHECKS)/bad_inputs/moved.log || { echo "checks-b0-bad-input: FAIL, the count stopped without a FAIL line"; exit 1; }
-	@echo "checks-b0-bad-input: PASS, the count fails on the moved copy"
+	@for damage in $(FROZEN_DAMAGE); do \
+		copy=$(B0_CHECKS)/bad_inputs/frozen_$$damage; \
+		$(PYTHON) eco/damage_frozen.py $(ECO_FINAL).def $$copy.def $$damage || exit 1; \
+		if $(PYTHON) eco/check_frozen.py $(A0_FINAL_DIR)/$(DESIGN).def $$copy.def > $$copy.log 2>&1; then \
+			echo "checks-b0-bad-input: FAIL, the frozen check passed the $$damage copy"; exit 1; fi; \
+		case $$damage in macro) verdict="^FAIL macros:" ;; strap) verdict="^FAIL power grid:.*\(on M[56]\)" ;; \
+			*) verdict="^FAIL power grid:.*\(on M[12]\)" ;; esac; \
+		grep -E "$$verdict" $$copy.log || { echo "checks-b0-bad-input: FAIL, the frozen check missed the $$damage copy, see $$copy.log"; exit 1; }; \
+		rm -f $$copy.def; \
+	done
+	@echo "checks-b0-bad-input: PASS, the count fails on the moved copy and the frozen check on the $(FROZEN_DAMAGE) copies"
 
 # B0 sign-off: the ECO, the command under B0's limits, then the own checks
 signoff-b0: eco

@@ -16,7 +16,8 @@ gds = "build/eco/final/arete_dm_b0.gds"
 
 # The ECO may add, resize and move cells and reroute the signal layers, so placement is not kept: a resized
 # cell can be legalized a site or a row away. M5 to M7 carry signal wires beside the straps, so the power
-# grid is held on the layers that carry power alone: V7, M8, V8 and M9.
+# grid is held on the layers that carry power alone: V7, M8, V8 and M9. The macros' places and the power grid
+# below V7 are held by B0's own frozen check (`make checks-b0`), which compares them with A0's final DEF.
 [frozen]
 start = "$a0/final/arete_dm.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
