@@ -68,14 +68,10 @@
       "+test=stalls +seed=2 +case=ps64_p112",
       "+test=tables",
       "+test=errors",
-      "+test=resets",
-      "+test=control",
+      "+test=resets,axil_withdrawn,axil_reset_tags",
+      "+test=control,snapshot_clear,soft_reset_hold",
       "+test=wide",
-      "+test=offsets",
-      "+test=snapshot_clear",
-      "+test=soft_reset_hold",
-      "+test=axil_withdrawn",
-      "+test=axil_reset_tags"
+      "+test=offsets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -121,6 +121,10 @@ module arete_dm_tb;
 
   // Bench state
   string test_name;
+  string test_list;
+  string test_part;
+  int comma;
+  bit first_test;
   string case_override;
   bit full_readback;
   int seed;
@@ -2433,11 +2437,8 @@ module arete_dm_tb;
 
   // Main
 
-  initial begin
-    errors = 0;
-    cycle = 0;
-    aclk_rises = 0;
-    watchdog_limit = 400000;
+  // Drive the inputs of a power-on: both resets low, no transfer, no beat
+  task automatic hold_power_on();
     checking = 1'b0;
     core_reset_window = 1'b1;
     axil_reset_window = 1'b1;
@@ -2471,6 +2472,34 @@ module arete_dm_tb;
       sink_ready[s] = 1'b0;
       set_pacing(s, 0, 0, 0);
     end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ps16": test_ps16();
+      "stalls": test_stalls();
+      "tables": test_tables();
+      "errors": test_errors();
+      "resets": test_resets();
+      "control": test_control();
+      "wide": test_wide();
+      "offsets": test_offsets();
+      "snapshot_clear": test_snapshot_clear();
+      "soft_reset_hold": test_soft_reset_hold();
+      "axil_withdrawn": test_axil_withdrawn();
+      "axil_reset_tags": test_axil_reset_tags();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    aclk_rises = 0;
+    watchdog_limit = 400000;
+    hold_power_on();
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2488,23 +2517,30 @@ module arete_dm_tb;
     repeat (16) @(negedge clk);
     power_on();
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ps16": test_ps16();
-      "stalls": test_stalls();
-      "tables": test_tables();
-      "errors": test_errors();
-      "resets": test_resets();
-      "control": test_control();
-      "wide": test_wide();
-      "offsets": test_offsets();
-      "snapshot_clear": test_snapshot_clear();
-      "soft_reset_hold": test_soft_reset_hold();
-      "axil_withdrawn": test_axil_withdrawn();
-      "axil_reset_tags": test_axil_reset_tags();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of the list, with a power-on between two tests
+    test_list = test_name;
+    first_test = 1'b1;
+    while (test_list.len() > 0) begin
+      comma = 0;
+      while (comma < test_list.len() && test_list[comma] != ",") begin
+        comma++;
+      end
+      test_part = test_list.substr(0, comma - 1);
+      if (comma < test_list.len()) begin
+        test_list = test_list.substr(comma + 1, test_list.len() - 1);
+      end else begin
+        test_list = "";
+      end
+      if (!first_test) begin
+        note($sformatf("power-on before test %s", test_part));
+        @(negedge clk);
+        hold_power_on();
+        repeat (16) @(negedge clk);
+        power_on();
+      end
+      first_test = 1'b0;
+      run_test(test_part);
+    end
     finish_bench();
   end
 
