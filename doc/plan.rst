@@ -615,6 +615,13 @@ figures are from the own clock check on sign-off's parasitics at SS:
      - 70.6 ps
      - 
 
+Run 14, the A0 of release 1.3, was built by the same flow from the mended
+RTL. Its core and AXI insertion are 330.5 ps and 274.6 ps, its skew 40.4 ps
+and 6.8 ps, and its AXI registers and ``axil_aclk`` lie 35.4 ps and 28.1 ps
+before the core mean, so the AXI registers miss the 30 ps of this table.
+The builder balances the two clocks each on its own, and the flow has no
+step that brings the AXI tree back to the core mean (record r13).
+
 Sign-off's report gives a clock skew of 232.7 ps for run 13
 (``clock_skew_ns``, 0.2327, in the release 1.1 sign-off of commit 6065fe7),
 beside the 29.0 ps above. It is not register skew. It is the spread of
