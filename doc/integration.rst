@@ -8,9 +8,11 @@ the ports and registers do is in the Arete-DM interface specification.
 Views
 -----
 
-Release 1.2 delivers three layouts of the one RTL. A0 is the layout of the
+Release 1.3 delivers three layouts of the one RTL. A0 is the layout of the
 flow, B0 is A0 after the B0 ECO (see B0 below), and the compact derivative
-``arete_dm_compact`` is a smaller layout of its own. ``make views`` writes
+``arete_dm_compact`` is a smaller layout of its own. The derivative's
+layout C11 has no passing sign-off at release 1.3: its sign-off failed the
+record check on its cell area (run record r13). ``make views`` writes
 one hand-off folder for each, ``build/handoff/A0``, ``build/handoff/B0``
 and ``build/handoff/compact``, after ``make signoff`` has run. Each folder
 lists its files with their SHA-256 in ``files.txt``:
@@ -92,10 +94,10 @@ The block's tree reaches its registers in at most 380 ps (450 ps for the AXI
 registers behind the divider) with at most 60 ps of skew. The port budgets
 of the specification count from the mean arrival at the registers, so
 balance the DSP's tree to the insertion delay that the timing view gives at
-the ``clk`` pin. On A0 (run 13), with sign-off's SS parasitics, the core
-registers see the clock 269.5 to 298.5 ps after the pin (mean 282.1 ps) and
-the SRAM clock pins at most 306.7 ps late. The AXI registers see it 250.8 to
-263.8 ps after the pin, and ``axil_aclk`` leaves at 286.7 ps. The B0 ECO
+the ``clk`` pin. On A0 (run 14), with sign-off's SS parasitics, the core
+registers see the clock 267.1 to 307.5 ps after the pin (mean 286.3 ps) and
+the SRAM clock pins at most 319.4 ps late. The AXI registers see it 246.8 to
+253.6 ps after the pin, and ``axil_aclk`` leaves at 277.1 ps. The B0 ECO
 leaves the tree as it is.
 
 ``axil_aclk`` is an output. The block divides ``clk`` by two and forwards
@@ -121,13 +123,15 @@ the setup uncertainty of 21 ps and every other limit are A0's. The ECO is a
 script on A0's routed database: it repairs hold at SS and FF and transition
 with buffers, delay cells and resizing only, routes the touched nets again
 and fills. The clock tree, macros, pins, pin order, outline and power grid
-are A0's, and B0's sign-off holds them to A0's final DEF. On run 13 the ECO
-added 27 buffers and resized 13 cells, 40 of A0's 115,462 instances (the
-limit is 3%, 3,463), and moved none. No hold endpoint needed a repair at
-either corner, so all changes mend transition. The B0 netlist is proven
+are A0's. B0's sign-off holds the clock tree, pins, pin order, outline and
+the grid on V7 to M9 to A0's final DEF, and B0's own check holds the
+macros' places and the grid's wires and vias on every layer to it. On run
+14 the ECO added 5 buffers and resized 5 cells, 10 of A0's 114,466
+instances (the limit is 3%, 3,433), and moved none. No hold endpoint
+needed a repair at either corner, so all changes mend transition. The B0 netlist is proven
 equal to A0's final netlist and to the RTL.
 
-For the integration, B0 differs from A0 only in these 40 cells and their
+For the integration, B0 differs from A0 only in these 10 cells and their
 wires. The ports, pins, abstract, clock insertion and power grid are the
 same, so B0's views replace A0's one for one.
 
@@ -135,8 +139,8 @@ Power
 -----
 
 On the workload run of the testbench at SS, sign-off gives A0 and B0
-172.2 mW, about 273 mA at 0.63 V, and the compact derivative 173.5 mW
-(release 1.2 run of commit 1dfb4d9; release 1.1's run gave A0 the same).
+172.2 mW, about 273 mA at 0.63 V, and the compact derivative 174.9 mW
+(release 1.3 run of commit 7f44b8b).
 Most of it is the SRAMs' share, which is an estimate:
 
 .. list-table::
@@ -147,9 +151,9 @@ Most of it is the SRAMs' share, which is an estimate:
      - compact, mW
    * - standard cells
      - 17.9
-     - 19.2
+     - 20.6
    * - 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro)
-     - 94.2
+     - 94.3
      - 94.3
    * - 24 SRAMs, the specification's 3.0 mW per ``fakeram_256x64`` and
        2.0 mW per ``fakeram7_256x32``
@@ -157,20 +161,20 @@ Most of it is the SRAMs' share, which is an estimate:
      - 60.0
    * - total
      - 172.2
-     - 173.5
+     - 174.9
 
 The first two rows are sums over sign-off's per-instance power table
 (``power/instances.tsv`` in its folder, column ``total_w``). Sign-off adds
 the specification's per-macro figures on top of the SRAMs' own power. The
 SRAM Liberty is a typical-only black box, and nearly all of its power is a
 fixed 1.345 pJ at each clock edge, whether the SRAM is read or not. The
-SRAMs are therefore counted at 154.2 mW, about 2.6 times the 60 mW that the
+SRAMs are therefore counted at 154.3 mW, about 2.6 times the 60 mW that the
 specification assumes for them.
 
 The block's static IR drop is at most 3% of the supply on each rail. Sign-off
 computes it with the current of the whole power, SRAM allowance included,
-and finds 2.23% on VSS (14.1 mV) and 2.20% on VDD (13.8 mV) for run 13
-(A0 and B0), and 2.72% (17.1 mV) on the worse rail for the compact
+and finds 2.22% on VSS (14.0 mV) and 2.19% on VDD (13.8 mV) for run 14
+(A0 and B0), and 2.73% (17.2 mV) on the worse rail for the compact
 derivative, whose grid is its own. The DSP's grid adds its own drop to
 this share, so budget the two together.
 
@@ -190,7 +194,7 @@ spares report, ``reports/spares.txt`` in the build folder of the layout.
 Detailed placement moves the cells a little, so take exact places from the
 final DEF.
 
-In the compact derivative (layout C10 of record r11) the 48 groups stand on
+In the compact derivative (layout C11 of record r13) the 48 groups stand on
 a 6 by 8 grid. The table gives each group's number and the centre of its
 cells in um from the die's southwest corner, by grid row from the south,
 and marks the groups that hold their tile's always-on gate. It is written
@@ -202,51 +206,51 @@ by ``scripts/spare_groups.py`` from the final DEF
 
    * - 0: 17, 16
      - 1: 46, 16
-     - 2: 78, 18
+     - 2: 78, 17
      - 3: 106, 16
-     - 4: 136, 18
+     - 4: 137, 18
      - 5: 167, 16
-   * - 6: 23, 49, gate
-     - 7: 42, 49
+   * - 6: 22, 50, gate
+     - 7: 43, 49
      - 8: 78, 49
      - 9: 99, 50, gate
-     - 10: 137, 50
-     - 11: 156, 50, gate
-   * - 12: 22, 80
+     - 10: 137, 49
+     - 11: 155, 50, gate
+   * - 12: 21, 81
      - 13: 43, 81
      - 14: 78, 81
      - 15: 99, 81, gate
      - 16: 137, 81, gate
-     - 17: 166, 72
-   * - 18: 17, 117
-     - 19: 42, 113, gate
-     - 20: 79, 113
-     - 21: 106, 117
-     - 22: 136, 112
-     - 23: 166, 117
-   * - 24: 16, 145
-     - 25: 46, 144
-     - 26: 78, 145
+     - 17: 167, 72
+   * - 18: 16, 117
+     - 19: 42, 112, gate
+     - 20: 78, 112
+     - 21: 107, 117
+     - 22: 137, 112
+     - 23: 167, 117
+   * - 24: 16, 144
+     - 25: 46, 145
+     - 26: 77, 144
      - 27: 106, 145
-     - 28: 137, 144
+     - 28: 136, 144
      - 29: 167, 145
-   * - 30: 23, 175, gate
+   * - 30: 22, 176, gate
      - 31: 43, 176
-     - 32: 78, 175
+     - 32: 78, 176
      - 33: 99, 176, gate
-     - 34: 137, 176
-     - 35: 156, 176, gate
-   * - 36: 18, 203
-     - 37: 46, 204
-     - 38: 78, 207
-     - 39: 107, 204
-     - 40: 137, 207
-     - 41: 167, 204
-   * - 42: 22, 238, gate
+     - 34: 137, 175
+     - 35: 155, 176, gate
+   * - 36: 18, 204
+     - 37: 45, 204
+     - 38: 79, 207
+     - 39: 106, 204
+     - 40: 136, 207
+     - 41: 166, 204
+   * - 42: 22, 239, gate
      - 43: 43, 238
      - 44: 78, 238
-     - 45: 99, 238, gate
-     - 46: 138, 239, gate
+     - 45: 99, 239, gate
+     - 46: 137, 238, gate
      - 47: 167, 249
 
 Each group holds these cells, all LVT because a fix in the metal layers

@@ -10,11 +10,12 @@ versions of the clock tree and routing scripts that ce40dc5 holds. From run
 and the core is the outline of RTL freeze, 193.752 x 271.350 um in a die of
 198.072 x 275.670 um; before, they are the flow's. B0's hold figure is
 with B0's 10 ps hold uncertainty. Record r06 covers the testbench work
-on the mutant bar, which changed no layout. Records r09, r10 and r12 cover
+on the mutant bar, which changed no layout. Records r09, r10, r12 and r13 cover
 the release runs. Release 1.1's run, the run of da5f6b3 (stopped in the
 derivative's sign-off) and release 1.2's run rebuilt release 1.0's layouts
 with the same SHA-256, so run 13 and its B0 appear four times, and release
-1.2's run rebuilt the derivative's C10 with its SHA-256.
+1.2's run rebuilt the derivative's C10 with its SHA-256. Run 14 and C11
+are the first layouts of the mended RTL of release 1.3.
 
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC    area um2   record
@@ -42,10 +43,14 @@ B0    da5f6b3, ECO of 13   sign-off        +16.9     0.0        +2.5        0   
 13    1dfb4d9              release 1.2     +16.9     0.0        +7.5        0         0      31,886     r12_release_1_2.rst
 B0    1dfb4d9, ECO of 13   release 1.2     +16.9     0.0        +2.5        0         0      31,888     r12_release_1_2.rst
 C10   1dfb4d9              release 1.2     +18.5     0.0        +6.2        0         0      32,717     r12_release_1_2.rst
+14    7f44b8b              release 1.3     +17.0     0.0        +8.7        0         0      32,236     r13_release_1_3.rst
+B0    7f44b8b, ECO of 14   release 1.3     +17.0     0.0        +3.7        0         0      32,236     r13_release_1_3.rst
+C11   7f44b8b              release 1.3     +16.2     0.0        +5.8        0         0      33,816     r13_release_1_3.rst
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 
 Runs C1 to C10 are the compact derivative's, on its own core of 180.036 x
 252.18 um in a die of 184.356 x 256.5 um, with B0's 10 ps of hold
 uncertainty in every run. The table lists its two sign-off runs and its
-release, and record r11 lists all ten. Record r12 has a trial on C10's
+release, and record r11 lists all ten. C11 is C10's settings on the
+mended RTL. Record r12 has a trial on C10's
 settings with a capture skew step, which was not signed off.
