@@ -200,8 +200,9 @@ Open, and known weaknesses:
   level's busy wiring into the registers, with its one flop, was read and
   not proved, and no proof covers the AXI slave.
 - The read half of the `axil_withdrawn` test passes on the RTL before the
-  mend as well: a withdrawn read left nothing to observe at the ports
-  there. Only its write half fails before the mend (record r13).
+  mend as well. That RTL raised `axil_rvalid` for a read that an AXI reset
+  withdrew before its handshake, but the read half misses the timing at
+  which it did so. Only its write half fails before the mend (record r13).
 - The planned clock trunk and H-tree were not built. The tree builder's
   tree meets the specification's clock targets, as the plan's Clock tree
   section records, but its gated sub-trees are balanced only coarsely.
@@ -218,7 +219,7 @@ Open, and known weaknesses:
   in the new netlist was not traced. The outline
   was sized on A0's cells, and B0's limits from the first layout cost about
   850 um2 more (hold at 10 ps and the last slew repair to 75 ps; record
-  r11). The die area goal of 47,400 um2 is met, and sign-off passes.
+  r11). The die area goal of 47,400 um2 is met.
 - In the derivative, as in A0, the placer spreads each lane beyond its
   tile, and the SRAM address registers do not sit at the SRAM pins.
 - The repair on extracted wires after detailed routing has no plain
