@@ -2267,12 +2267,12 @@ module arete_dm_tb;
 
   // AXI transfers withdrawn by the AXI reset
 
-  // Present a write of value to LANE_SEL, or a read of it, at an AXI drive
+  // Present a write of value to address, or a read of it, at an AXI drive
   // point, and withdraw it with axil_rst_n and the valids falling together
   // at the fall-th clk falling edge after that. Edges 1, 2 and 3 make the
   // pin first sampled low at the next AXI edge, at the clk edge after it
   // and at the AXI edge after that. No response may appear.
-  task automatic withdrawn_transfer(bit write, int fall, logic [31:0] value);
+  task automatic withdrawn_transfer(bit write, int fall, logic [31:0] value, logic [15:0] address = LANE_SEL);
     int edge_count;
     int released;
     int responses;
@@ -2284,13 +2284,13 @@ module arete_dm_tb;
     responses = 0;
     axi_drive_point();
     if (write) begin
-      axil_awaddr = LANE_SEL;
+      axil_awaddr = address;
       axil_wdata = value;
       axil_wstrb = 4'hF;
       axil_awvalid = 1'b1;
       axil_wvalid = 1'b1;
     end else begin
-      axil_araddr = LANE_SEL;
+      axil_araddr = address;
       axil_arvalid = 1'b1;
     end
     while (released < 0 || edge_count < released + 24) begin
@@ -2353,6 +2353,20 @@ module arete_dm_tb;
         withdrawn_transfer(write[0], fall, 9);
         read_expect(LANE_SEL, 2);
       end
+    end
+
+    // Withdraw misaligned reads
+    // The slave answers a misaligned read with SLVERR at once, without the
+    // core, so a read taken without its handshake shows up as rvalid before
+    // the reset reaches the slave. An aligned read waits on the core for
+    // longer than the reset takes to arrive.
+    for (int fall = 1; fall <= 3; fall++) begin
+      note($sformatf("misaligned read at LANE_SEL + 2 withdrawn, axil_rst_n first sampled low %0d clk cycles after its first AXI edge",
+                     fall - 1));
+      write_reg(LANE_SEL, 2);
+      read_expect(ID, ID_VALUE);
+      withdrawn_transfer(1'b0, fall, 9, LANE_SEL + 16'd2);
+      read_expect(LANE_SEL, 2);
     end
   endtask
 
