@@ -21,9 +21,13 @@ proc stage_setup {} {
     set_effort $::layout_effort
 }
 
-# Raise the effort for the repair behind the clock tree
+# Raise the effort for the repair behind the clock tree, and price area above a near miss
+# At the default price the repair closed 14 clock gate enables of the derivative by sizing 49,724 cells
+# (+5.2% area) before it rebuilt their logic; priced at 1 it took the rebuild alone (+0.6%).
+set cts_area_per_period 1
 proc tree_repair_setup {} {
     set_effort $::cts_effort
+    set_opt_config -area_per_period $::cts_area_per_period
 }
 
 # Place with the seed of the run
