@@ -52,17 +52,20 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Late clock arrival at a pin, at one corner
-proc clock_arrival {pin corner clock} {
+# Late clock arrival at a pin, at one corner, or midway between early and late as the clock check takes it
+proc clock_arrival {pin corner clock {side late}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         puts "cts: no arrival of $clock at [get_full_name $pin]"
         return ""
     }
+    if {$side eq "middle"} {
+        return [expr {($early + $late) / 2}]
+    }
     return $late
 }
 
-# Mean late arrival at a sample of a clock's registers
+# Mean arrival, midway between early and late, at a sample of a clock's registers
 proc register_mean {clock corner step} {
     set total 0.0
     set count 0
@@ -70,7 +73,7 @@ proc register_mean {clock corner step} {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[incr index] % $step} continue
         if {[get_property [$pin instance] is_macro]} continue
-        set time [clock_arrival $pin $corner $clock]
+        set time [clock_arrival $pin $corner $clock middle]
         if {$time eq ""} continue
         set total [expr {$total + $time}]
         incr count
@@ -96,40 +99,63 @@ insert_buffer -buffer_cell $divider_corner_buffer -load_pins [get_pins [get_name
     -buffer_name divider_clock_corner -net_name divider_clock_corner \
     -location [list [expr {double([$pin_box xMin]) / $micron}] [expr {double([$pin_box yMin]) / $micron + 1.0}]]
 estimate_parasitics -placement
-set core_mean [register_mean core_clk slow 25]
-set axil_mean [register_mean axil_clk slow 1]
-puts [format "AXI registers at %.1f ps, core registers at %.1f ps" $axil_mean $core_mean]
 
-# Balance the forwarded clock pin with the AXI registers
-# The AXI port budgets count from this pin, so it is delayed by a chain of buffers to the registers' edge.
-set port [$block findBTerm axil_aclk]
-set port_box [$port getBBox]
-set forward_master [$db findMaster $forward_delay_buffer]
-for {set count 0} {$count <= $forward_buffers_max} {incr count} {
-    set driver ""
-    foreach pin [[$port getNet] getITerms] {
-        if {[$pin isOutputSignal]} { set driver $pin }
+# Delay the divider's data loads
+# The divider is clocked about 200 ps ahead of the core registers whose enables it drives. Hold repair
+# padded those paths behind the gates where they meet core-domain logic, which took the setup slack of
+# the core paths through the same gates, so a chain at the divider's output takes the padding instead.
+set divider_output [get_pins -of_objects [get_cells [$divider getName]] -filter "direction == output"]
+set mux_name [get_full_name [get_cells -of_objects $axil_clock_pin]]
+proc cell_name {pin} {
+    get_full_name [get_cells -of_objects $pin]
+}
+proc output_loads {cell} {
+    get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+        -filter "direction == input"
+}
+
+# The inverter between the divider and the clock multiplexer also drives data, so its other loads form a
+# group of their own.
+set divider_groups {}
+set loads {}
+foreach pin [output_loads [get_cells [$divider getName]]] {
+    if {[cell_name $pin] eq [$divider getName] || [cell_name $pin] eq $mux_name} continue
+    set next [output_loads [get_cells -of_objects $pin]]
+    if {$mux_name in [lmap other $next { cell_name $other }]} {
+        set branch {}
+        foreach other $next {
+            if {[cell_name $other] ne $mux_name} { lappend branch $other }
+        }
+        if {[llength $branch]} { lappend divider_groups $branch }
+        continue
     }
-    set port_time [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow axil_clk]
-    if {$port_time eq ""} break
-    puts [format "axil_aclk pin at %.1f ps, AXI registers at %.1f ps, %d delay buffers" $port_time $axil_mean $count]
-    if {$port_time > $axil_mean - $forward_offset_max || $count == $forward_buffers_max} break
-    # The port's net keeps the port's name, which a netlist gives it anyway, so the net before the new
-    # buffer takes a name of its own.
-    set net [$port getNet]
-    $net rename "axil_aclk_stage_$count"
-    set buffer [odb::dbInst_create $block $forward_master "axil_aclk_delay_$count"]
-    $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] + round(($count + 1) * $row_height * $micron)}]
-    $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block axil_aclk]
-    $delayed setSigType CLOCK
-    $port disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $port connect $delayed
-    global_connect
+    lappend loads $pin
+}
+if {[llength $loads]} { lappend divider_groups $loads }
+proc hold_slack_through {pins} {
+    set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+set location [$divider getLocation]
+set divider_xy [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]]
+set count 0
+for {set round 0} {$round < $divider_data_buffers_max} {incr round} {
+    set added 0
+    foreach group $divider_groups {
+        if {[hold_slack_through $group] >= $divider_data_hold_aim} continue
+        insert_buffer -buffer_cell $divider_data_buffer -load_pins $group -buffer_name divider_data_$count \
+            -net_name divider_data_$count -location $divider_xy
+        incr count
+        incr added
+    }
+    if {!$added} break
     estimate_parasitics -placement
 }
+foreach group $divider_groups {
+    puts [format "divider: %d data loads at hold slack %.1f ps" [llength $group] [hold_slack_through $group]]
+}
+puts "divider: $count data delay buffers"
 
 # Hang each SRAM clock pin on a buffer of its own
 # The buffer takes the clock from the ungated tree net whose arrival, plus the buffer, leads the SRAM's
@@ -345,6 +371,76 @@ repair_timing -setup -setup_margin $cts_setup_margin
 foreach cell $hold_cells {
     unset_dont_use [get_lib_cells */$cell]
 }
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+detailed_placement
+
+# Balance the forwarded clock pin with the AXI registers
+# The AXI port budgets count from this pin, so it is delayed by a chain of buffers to the registers' edge.
+# The pin hangs on the AXI tree behind the divider, so the divider's delay below moves both together.
+estimate_parasitics -placement
+set axil_mean [register_mean axil_clk slow 1]
+set port [$block findBTerm axil_aclk]
+set port_box [$port getBBox]
+set forward_master [$db findMaster $forward_delay_buffer]
+for {set count 0} {$count <= $forward_buffers_max} {incr count} {
+    set driver ""
+    foreach pin [[$port getNet] getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    set port_time [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow axil_clk middle]
+    if {$port_time eq ""} break
+    puts [format "axil_aclk pin at %.1f ps, AXI registers at %.1f ps, %d delay buffers" $port_time $axil_mean $count]
+    if {$port_time > $axil_mean - $forward_offset_max || $count == $forward_buffers_max} break
+    # The port's net keeps the port's name, which a netlist gives it anyway, so the net before the new
+    # buffer takes a name of its own.
+    set net [$port getNet]
+    $net rename "axil_aclk_stage_$count"
+    set buffer [odb::dbInst_create $block $forward_master "axil_aclk_delay_$count"]
+    $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] + round(($count + 1) * $row_height * $micron)}]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block axil_aclk]
+    $delayed setSigType CLOCK
+    $port disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $port connect $delayed
+    global_connect
+    estimate_parasitics -placement
+}
+
+# Bring the AXI registers to the core registers' mean
+# The divider is clocked off the corner so that the AXI tree below it starts level with the core tree's
+# leaves, but the tree builder balances each clock on its own, so buffers before the divider's clock pin
+# take up the rest. It follows hold repair and the forwarded pin's buffers, since the first of these
+# takes the pin's load off the AXI tree and moves the registers' edge about 16 ps earlier. The constraints
+# are read again before each measure, so that the port budgets follow the AXI clock.
+proc clock_means {} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    return [list [register_mean core_clk slow 25] [register_mean axil_clk slow 1]]
+}
+detailed_placement
+lassign [clock_means] core_mean axil_mean
+puts [format "AXI registers at %.1f ps, core registers at %.1f ps" $axil_mean $core_mean]
+set divider_pin [get_pins -of_objects [get_cells [$divider getName]] -filter "lib_pin_name == CLK"]
+set location [$divider getLocation]
+set divider_xy [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]]
+for {set count 0} {$count < $divider_delay_buffers_max && $core_mean - $axil_mean > $axil_offset_stop} {incr count} {
+    insert_buffer -buffer_cell $divider_delay_buffer -load_pins $divider_pin -buffer_name divider_clock_delay_$count \
+        -net_name divider_clock_delay_$count -location $divider_xy
+    detailed_placement
+    lassign [clock_means] core_mean axil_mean
+    puts [format "AXI registers at %.1f ps after %d divider delay buffers, core registers at %.1f ps" \
+        $axil_mean [expr {$count + 1}] $core_mean]
+}
+if {$core_mean - $axil_mean > $axil_offset_stop} {
+    puts [format "cts: AXI registers still %.1f ps ahead of the core mean" [expr {$core_mean - $axil_mean}]]
+}
+
+# Repair hold into the AXI registers, which now see the edge later
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 detailed_placement
 check_placement -verbose

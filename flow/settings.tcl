@@ -153,6 +153,15 @@ set divider_corner_buffer BUFx16f_ASAP7_75t_SL
 set divider_local_buffer BUFx4_ASAP7_75t_SL
 set divider_cell DFFHQNx2_ASAP7_75t_SL
 set axil_mux_cell AO22x2_ASAP7_75t_SL
+# The divider's data loads take chains of buffers, at most 24 each, until its paths have this much hold
+# slack, in ps.
+set divider_data_buffer BUFx2_ASAP7_75t_R
+set divider_data_buffers_max 24
+set divider_data_hold_aim 5
+# Delay buffers before the divider bring the AXI registers' mean to within this many ps of the core mean.
+set divider_delay_buffer BUFx2_ASAP7_75t_SL
+set divider_delay_buffers_max 6
+set axil_offset_stop 8
 # The forwarded AXI clock pin gets delay buffers until it meets the AXI registers' mean.
 set forward_delay_buffer BUFx2_ASAP7_75t_SL
 set forward_offset_max 15
