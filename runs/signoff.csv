@@ -39,7 +39,7 @@ arete_dm_compact,bench_rx_amplitudes_per_cycle,38.4
 arete_dm_compact,bench_rx_latency_cycles,30
 arete_dm_compact,bench_tx_amplitudes_per_cycle,38.4
 arete_dm_compact,bench_tx_latency_cycles,30
-arete_dm_compact,cell_area_um2,20909.7
+arete_dm_compact,cell_area_um2,19764.8
 arete_dm_compact,core_area_um2,45401.5
 arete_dm_compact,die_area_um2,47287.3
 arete_dm_compact,excepted_endpoints,18
