@@ -40,13 +40,15 @@ First review
      - high
      - The divider is clocked from the first trunk buffer, and the AXI tree
        is delayed to within 30 ps of the core registers' mean.
-     - own clock check (``make check-clock``) on run 13 with sign-off's
-       parasitics: the divider is clocked 70.6 ps after the pin from a
-       buffer at the corner, ahead of the tree; the AXI registers sit
-       25.2 ps and the ``axil_aclk`` pin 14.6 ps before the core mean, AXI
-       insertion 284.9 ps; sign-off setup, hold and port skew on both
-       clocks pass. The tree builder's tree replaces the planned trunk,
-       and the plan's Clock tree section describes what is built
+     - own clock check (``make check-clock``) on run 15 with sign-off's
+       parasitics: the divider is clocked 119.5 ps after the pin, from a
+       buffer at the corner and the delay buffers that the clock tree
+       stage adds until the AXI registers meet the core mean; the AXI
+       registers sit 2.5 ps before and the ``axil_aclk`` pin 4.3 ps after
+       the core mean, AXI insertion 310.3 ps; sign-off setup, hold and port
+       skew on both clocks pass. The tree builder's tree replaces the
+       planned trunk, and the plan's Clock tree section describes what is
+       built
    * - R3
      - Clock gates add 60 to 75 ps, so gated and free registers under one
        tap differ by more than the skew limit. An SRAM clock pin on a leaf

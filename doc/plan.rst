@@ -564,17 +564,29 @@ The clock enters at the southwest corner, where the DSP's clock spine ends.
 The tree is built by the layout's clock tree builder with the skew bounded
 to 40 ps and the slew to 40 ps, clock wires estimated on M5, and SLVT
 buffers (BUFx8 to BUFx16f) on M4 to M7 with double spacing on the root
-nets. Three parts are placed by script around it:
+nets. The rest of the clock structure is placed by script around it:
 
 * The divider register is clocked from a BUFx16f at the pin and one BUFx4
   beside it, ahead of the tree, so that the AXI domain starts early and its
-  own tree brings the AXI registers back to the core registers' mean.
+  own tree can bring the AXI registers back to the core registers' mean.
+* The divider's data loads (the enables of the AXI reset, core reset and
+  quiet registers and the divider's own next state) take a chain of BUFx2
+  cells at the divider until their hold slack is 5 ps. The divider leads
+  the core registers that it enables by about 200 ps, and hold buffers at
+  those registers' inputs would also delay the core reset synchronizer's
+  path, which shares the last gate.
 * Each of the 24 SRAM clock pins gets its own BUFx8, hung on the leaf net
   that reaches the SRAM about 15 ps ahead of its address registers (the
   buffer is taken to add 25 ps). A clock pin of 25 fF on a shared leaf
   would slow that leaf's edge.
 * The forwarded ``axil_aclk`` pin gets delay buffers until it meets the AXI
   registers' mean arrival.
+* After hold repair and the ``axil_aclk`` buffers, BUFx2 cells before the
+  divider's clock pin bring the AXI registers' mean to within 8 ps of the
+  core registers' mean, both taken midway between early and late arrival
+  at SS as the own clock check takes them. The tree builder balances each
+  clock on its own, so the AXI tree alone does not meet the core mean.
+  ``axil_aclk`` hangs on the AXI tree and moves with its registers.
 
 The built tree of run 13 has a root BUFx16f at the pin and nine further
 levels of top buffers (56 cells) that spread from the corner over the die.
@@ -584,52 +596,51 @@ stages from the pin, and its registers hang on a sub-tree of one to three
 levels (2,014 buffers in all). In all, 88% of the registers are behind one
 gate, and no register is behind two. The planned trunk of the pin to the
 lane array's centre with an H-tree to one tap a tile was not built,
-because the builder's tree meets every clock target of this plan. Its
-figures are from the own clock check on sign-off's parasitics at SS:
+because the builder's tree meets every clock target of this plan. The
+figures of run 15, the A0 of release 1.4, are from the own clock check on
+sign-off's parasitics at SS:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 13, SS)
+   * - figure (run 15, SS)
      - built
      - limit
    * - core insertion, registers and SRAM clock pins
-     - 320.5 ps, 306.7 ps
+     - 333.9 ps, 320.9 ps
      - 380 ps
    * - AXI insertion, registers and ``axil_aclk``
-     - 284.9 ps, 286.7 ps
+     - 310.3 ps, 311.7 ps
      - 450 ps
    * - skew, core and AXI registers
-     - 29.0 ps, 13.1 ps
+     - 43.3 ps, 7.6 ps
      - 60 ps
    * - worst skew within a tile or band
-     - 25.4 ps
+     - 41.7 ps
      - 
    * - SRAM clock pins ahead of their tile's mean
-     - -2.9 to +35.7 ps
+     - -13.2 to +31.3 ps
      - 
    * - AXI registers and ``axil_aclk`` from the core mean
-     - -25.2 ps, -14.6 ps
+     - -2.5 ps, +4.3 ps
      - 30 ps
    * - divider clock pin
-     - 70.6 ps
+     - 119.5 ps
      - 
 
-Run 14, the A0 of release 1.3, was built by the same flow from the mended
-RTL. Its core and AXI insertion are 330.5 ps and 274.6 ps, its skew 40.4 ps
-and 6.8 ps, and its AXI registers and ``axil_aclk`` lie 35.4 ps and 28.1 ps
-before the core mean, so the AXI registers miss the 30 ps of this table.
-The builder balances the two clocks each on its own, and the flow has no
-step that brings the AXI tree back to the core mean (record r13).
+Three BUFx2 cells before the divider put its clock pin at the 119.5 ps
+above (70.6 ps in run 13). The derivative's C12 has two, and its AXI
+registers lie 12.4 ps before its core mean.
 
-Sign-off's report gives a clock skew of 232.7 ps for run 13
-(``clock_skew_ns``, 0.2327, in the release 1.1 sign-off of commit 6065fe7),
-beside the 29.0 ps above. It is not register skew. It is the spread of
-clock arrival over every register clock pin that sign-off's timing lists as
-a clock sink, at SS in ``func`` (``shift`` gives the same). The list holds
-26,178 ``core_clk`` and 95 ``axil_clk`` registers, and among them the
-divider register, which is clocked ahead of the tree on purpose. The
-232.7 ps lies between these two pins:
+Sign-off's report gives a clock skew of 199.1 ps for run 15
+(``clock_skew_ns``, 0.1991, in the release 1.4 sign-off of commit 86ba132)
+and gave 232.7 ps for run 13, beside the own check's 43.3 ps and 29.0 ps.
+It is not register skew. It is the spread of clock arrival over every
+register clock pin that sign-off's timing lists as a clock sink, at SS in
+``func`` (``shift`` gives the same). The list holds 26,178 ``core_clk`` and
+95 ``axil_clk`` registers, and among them the divider register, which is
+clocked ahead of the tree on purpose. Run 13's 232.7 ps lies between these
+two pins:
 
 .. list-table::
    :header-rows: 1
@@ -646,9 +657,9 @@ Without the divider the ``core_clk`` registers run from 269.5 ps
 (``u_top_fwd.g_entry[11].value[2]$_DFF_P_/CLK``) to 298.5 ps, the own
 check's 29.0 ps. The AXI registers (250.8 to 263.8 ps) lie between the
 divider and the latest register, so they do not widen the figure. The
-divider's 70.6 ps in the table above is the late arrival of the same pin. The SRAM clock pins, the clock gates and
-``axil_aclk`` are not in sign-off's list. The skew limit of 60 ps is
-therefore held by the own check, not by sign-off's figure.
+divider pin's late arrival in run 13 was 70.6 ps. The SRAM clock pins, the
+clock gates and ``axil_aclk`` are not in sign-off's list. The skew limit of
+60 ps is therefore held by the own check, not by sign-off's figure.
 
 The gated sub-trees are balanced only coarsely against each other. On the
 worst setup path of run 13 the launching register, two levels under its
@@ -780,8 +791,9 @@ Clock and hold
 ~~~~~~~~~~~~~~
 
 The clock structure is A0's as built: the tree builder's tree, the SRAM
-clock buffers, the divider fed from the corner and the forwarded AXI clock
-delayed to the AXI registers. One step is added after the tree: the tree
+clock buffers, the divider fed from the corner with the chain on its data
+loads and the buffers that bring the AXI registers to the core mean, and
+the forwarded AXI clock delayed to the AXI registers. One step is added after the tree: the tree
 is evened out clock by clock within its skew bound, with up to 15 ps spent
 on paths, and a round is kept only if the total slack of the failing ends
 gains. The stage reports the clock pins of its worst register-to-register

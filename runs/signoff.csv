@@ -3,7 +3,7 @@ arete_dm,bench_rx_amplitudes_per_cycle,38.4
 arete_dm,bench_rx_latency_cycles,30
 arete_dm,bench_tx_amplitudes_per_cycle,38.4
 arete_dm,bench_tx_latency_cycles,30
-arete_dm,cell_area_um2,18963.8
+arete_dm,cell_area_um2,18907
 arete_dm,core_area_um2,52574.6
 arete_dm,die_area_um2,54602.5
 arete_dm,excepted_endpoints,18
@@ -21,7 +21,7 @@ arete_dm-b0,bench_rx_amplitudes_per_cycle,38.4
 arete_dm-b0,bench_rx_latency_cycles,30
 arete_dm-b0,bench_tx_amplitudes_per_cycle,38.4
 arete_dm-b0,bench_tx_latency_cycles,30
-arete_dm-b0,cell_area_um2,18965.8
+arete_dm-b0,cell_area_um2,18909.4
 arete_dm-b0,core_area_um2,52574.6
 arete_dm-b0,die_area_um2,54602.5
 arete_dm-b0,excepted_endpoints,18
