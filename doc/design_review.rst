@@ -252,7 +252,7 @@ final configuration (run C10) unless a row names another.
        tile at the lane flops' gate depth.
      - own scan shift: 32 of 32 chains shift with the 48 spare flops on
        them; own clock check on sign-off's parasitics at SS: the farthest
-       spare flop 12.5 ps from its tile's mean arrival (at most 30 ps)
+       spare flop 10.7 ps from its tile's mean arrival in C12 (at most 30 ps)
    * - D4
      - The outline must sit on whole sites and rows and under the locked
        die area.
@@ -262,4 +262,4 @@ final configuration (run C10) unless a row names another.
        70.4% as the derivative's utilization limit.
      - sign-off placement: die 47,287 um2, core 45,401 um2 (goal at most
        47,400 um2, met). The floorplan check passes every item but
-       utilization, which is 72.1% after routing and is open (record r11)
+       utilization, which is 72.0% after routing (C12) and is open (record r14)

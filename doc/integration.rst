@@ -8,14 +8,14 @@ the ports and registers do is in the Arete-DM interface specification.
 Views
 -----
 
-Release 1.3 delivers three layouts of the one RTL. A0 is the layout of the
+Release 1.4 delivers three layouts of the one RTL. A0 is the layout of the
 flow, B0 is A0 after the B0 ECO (see B0 below), and the compact derivative
 ``arete_dm_compact`` is a smaller layout of its own. The derivative's
-layout C11 has no passing sign-off at release 1.3: its sign-off failed the
-record check on its cell area (run record r13). ``make views`` writes
-one hand-off folder for each, ``build/handoff/A0``, ``build/handoff/B0``
-and ``build/handoff/compact``, after ``make signoff`` has run. Each folder
-lists its files with their SHA-256 in ``files.txt``:
+layout C12 passes sign-off with the release bars, and its utilization of
+72.0% stays over its own limit of 70.4% (run record r14). ``make views``
+writes one hand-off folder for each, ``build/handoff/A0``,
+``build/handoff/B0`` and ``build/handoff/compact``, after ``make signoff``
+has run. Each folder lists its files with their SHA-256 in ``files.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +38,13 @@ B0's. ``make views-compact`` writes its folder alone after ``make
 signoff-compact``.
 
 The cell is ``arete_dm`` in every layout. Sign-off extracts one set of
-parasitics and times it at each corner, so the two SPEF files of a
-layout are the same. Each timing model is written in a session with only
-its own corner loaded and timed on sign-off's parasitics, so the fast model
-keeps its own clock-to-output delays (434 ps from ``clk`` to
-``tx_amp_valid`` at SS and 265 ps at FF on A0). The models come from the
-functional constraints without the input driving cells, so that no driving
-cell is counted into the input arcs.
+parasitics and times it at each corner, so the two SPEF files of a layout
+are the same. Each timing model is written in a session with only its own
+corner loaded and timed on sign-off's parasitics, so the fast model keeps
+its own clock-to-output delays (from ``clk`` to ``tx_amp_valid`` at the
+least slew and load, 417 ps at SS and 256 ps at FF on A0, run 15). The
+models come from the functional constraints without the input driving
+cells, so that no driving cell is counted into the input arcs.
 
 The views leave out some things that you must allow for:
 
@@ -94,10 +94,10 @@ The block's tree reaches its registers in at most 380 ps (450 ps for the AXI
 registers behind the divider) with at most 60 ps of skew. The port budgets
 of the specification count from the mean arrival at the registers, so
 balance the DSP's tree to the insertion delay that the timing view gives at
-the ``clk`` pin. On A0 (run 14), with sign-off's SS parasitics, the core
-registers see the clock 267.1 to 307.5 ps after the pin (mean 286.3 ps) and
-the SRAM clock pins at most 319.4 ps late. The AXI registers see it 246.8 to
-253.6 ps after the pin, and ``axil_aclk`` leaves at 277.1 ps. The B0 ECO
+the ``clk`` pin. On A0 (run 15), with sign-off's SS parasitics, the core
+registers see the clock 267.5 to 310.8 ps after the pin (mean 287.2 ps) and
+the SRAM clock pins at most 320.9 ps late. The AXI registers see it 280.3 to
+287.9 ps after the pin, and ``axil_aclk`` leaves at 311.7 ps. The B0 ECO
 leaves the tree as it is.
 
 ``axil_aclk`` is an output. The block divides ``clk`` by two and forwards
@@ -126,12 +126,13 @@ and fills. The clock tree, macros, pins, pin order, outline and power grid
 are A0's. B0's sign-off holds the clock tree, pins, pin order, outline and
 the grid on V7 to M9 to A0's final DEF, and B0's own check holds the
 macros' places and the grid's wires and vias on every layer to it. On run
-14 the ECO added 5 buffers and resized 5 cells, 10 of A0's 114,466
-instances (the limit is 3%, 3,433), and moved none. No hold endpoint
-needed a repair at either corner, so all changes mend transition. The B0 netlist is proven
-equal to A0's final netlist and to the RTL.
+15 the ECO added 33 buffers and resized 11 cells, 44 of A0's 114,434
+instances (the limit is 3%, 3,433), and moved none. No hold endpoint needed
+a repair at either corner, so all changes mend transition. Sign-off's
+frozen check counts 2 cells as moved, which the ECO's own count does not.
+The B0 netlist is proven equal to A0's final netlist and to the RTL.
 
-For the integration, B0 differs from A0 only in these 10 cells and their
+For the integration, B0 differs from A0 only in these 44 cells and their
 wires. The ports, pins, abstract, clock insertion and power grid are the
 same, so B0's views replace A0's one for one.
 
@@ -139,8 +140,8 @@ Power
 -----
 
 On the workload run of the testbench at SS, sign-off gives A0 and B0
-172.2 mW, about 273 mA at 0.63 V, and the compact derivative 174.9 mW
-(release 1.3 run of commit 7f44b8b).
+170.8 mW, about 271 mA at 0.63 V, and the compact derivative 174.0 mW
+(release 1.4 run of commit 86ba132).
 Most of it is the SRAMs' share, which is an estimate:
 
 .. list-table::
@@ -150,8 +151,8 @@ Most of it is the SRAMs' share, which is an estimate:
      - A0 and B0, mW
      - compact, mW
    * - standard cells
-     - 17.9
-     - 20.6
+     - 16.5
+     - 19.7
    * - 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro)
      - 94.3
      - 94.3
@@ -160,8 +161,8 @@ Most of it is the SRAMs' share, which is an estimate:
      - 60.0
      - 60.0
    * - total
-     - 172.2
-     - 174.9
+     - 170.8
+     - 174.0
 
 The first two rows are sums over sign-off's per-instance power table
 (``power/instances.tsv`` in its folder, column ``total_w``). Sign-off adds
@@ -173,8 +174,8 @@ specification assumes for them.
 
 The block's static IR drop is at most 3% of the supply on each rail. Sign-off
 computes it with the current of the whole power, SRAM allowance included,
-and finds 2.22% on VSS (14.0 mV) and 2.19% on VDD (13.8 mV) for run 14
-(A0 and B0), and 2.73% (17.2 mV) on the worse rail for the compact
+and finds 2.21% on VSS (13.9 mV) and 2.18% on VDD (13.7 mV) for run 15
+(A0 and B0), and 2.72% (17.1 mV) on the worse rail for the compact
 derivative, whose grid is its own. The DSP's grid adds its own drop to
 this share, so budget the two together.
 
@@ -194,7 +195,7 @@ spares report, ``reports/spares.txt`` in the build folder of the layout.
 Detailed placement moves the cells a little, so take exact places from the
 final DEF.
 
-In the compact derivative (layout C11 of record r13) the 48 groups stand on
+In the compact derivative (layout C12 of record r14) the 48 groups stand on
 a 6 by 8 grid. The table gives each group's number and the centre of its
 cells in um from the die's southwest corner, by grid row from the south,
 and marks the groups that hold their tile's always-on gate. It is written
@@ -205,31 +206,31 @@ by ``scripts/spare_groups.py`` from the final DEF
    :header-rows: 0
 
    * - 0: 17, 16
-     - 1: 46, 16
-     - 2: 78, 17
-     - 3: 106, 16
+     - 1: 47, 16
+     - 2: 79, 18
+     - 3: 104, 16
      - 4: 137, 18
      - 5: 167, 16
-   * - 6: 22, 50, gate
-     - 7: 43, 49
-     - 8: 78, 49
+   * - 6: 22, 49, gate
+     - 7: 42, 49
+     - 8: 79, 49
      - 9: 99, 50, gate
-     - 10: 137, 49
+     - 10: 136, 49
      - 11: 155, 50, gate
    * - 12: 21, 81
      - 13: 43, 81
-     - 14: 78, 81
+     - 14: 77, 81
      - 15: 99, 81, gate
      - 16: 137, 81, gate
-     - 17: 167, 72
+     - 17: 168, 72
    * - 18: 16, 117
      - 19: 42, 112, gate
      - 20: 78, 112
      - 21: 107, 117
      - 22: 137, 112
-     - 23: 167, 117
+     - 23: 166, 117
    * - 24: 16, 144
-     - 25: 46, 145
+     - 25: 47, 145
      - 26: 77, 144
      - 27: 106, 145
      - 28: 136, 144
@@ -238,19 +239,19 @@ by ``scripts/spare_groups.py`` from the final DEF
      - 31: 43, 176
      - 32: 78, 176
      - 33: 99, 176, gate
-     - 34: 137, 175
+     - 34: 137, 176
      - 35: 155, 176, gate
-   * - 36: 18, 204
+   * - 36: 19, 203
      - 37: 45, 204
      - 38: 79, 207
-     - 39: 106, 204
+     - 39: 107, 203
      - 40: 136, 207
-     - 41: 166, 204
-   * - 42: 22, 239, gate
-     - 43: 43, 238
-     - 44: 78, 238
+     - 41: 167, 204
+   * - 42: 23, 238, gate
+     - 43: 44, 238
+     - 44: 78, 239
      - 45: 99, 239, gate
-     - 46: 137, 238, gate
+     - 46: 138, 238, gate
      - 47: 167, 249
 
 Each group holds these cells, all LVT because a fix in the metal layers

@@ -851,14 +851,12 @@ Result
    :width: 300
    :alt: arete_dm_compact floorplan
 
-The picture is the derivative's layout C11 of release 1.3, drawn by
+The picture is the derivative's layout C12 of release 1.4, drawn by
 ``flow/floorplan_picture.py`` from its final DEF (``make compact-final``),
 in the colours of A0's picture: both top tables (blue and purple) lie in
 the centre band, and the lanes spread over their tiles as in A0. Its
-sign-off (record r13) gives setup +16.2 ps, hold +5.8 ps at 10 ps and an
-IR drop of 2.73%, and fails only its record check, on a cell area 5.5%
-above C10's. The utilization after routing is 74.5%, over the 70.4%
-limit. C10 reached 72.1% on the RTL before the mends of release 1.3,
-because B0's limits from the first layout cost about 850 um2 of cells
-beyond A0's, which the area table above does not count, and C11's cells
-take 1,098 um2 more than C10's.
+sign-off with the release bars (record r14) passes, with setup +17.4 ps,
+hold +5.6 ps at 10 ps and an IR drop of 2.72%. The utilization after
+routing is 72.0%, over the 70.4% limit, because B0's limits from the first
+layout cost about 850 um2 of cells beyond A0's, which the area table above
+does not count. Its worst tile is at 77.9% (tile 10).

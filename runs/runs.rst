@@ -8,14 +8,15 @@ that decided something. Runs 3 to 8 (A to G in their record) used earlier
 versions of the clock tree and routing scripts that ce40dc5 holds. From run
 11 on, the slack and hold figures are sign-off's, on its own extraction,
 and the core is the outline of RTL freeze, 193.752 x 271.350 um in a die of
-198.072 x 275.670 um; before, they are the flow's. B0's hold figure is
-with B0's 10 ps hold uncertainty. Record r06 covers the testbench work
-on the mutant bar, which changed no layout. Records r09, r10, r12 and r13 cover
-the release runs. Release 1.1's run, the run of da5f6b3 (stopped in the
-derivative's sign-off) and release 1.2's run rebuilt release 1.0's layouts
-with the same SHA-256, so run 13 and its B0 appear four times, and release
-1.2's run rebuilt the derivative's C10 with its SHA-256. Run 14 and C11
-are the first layouts of the mended RTL of release 1.3.
+198.072 x 275.670 um; before, they are the flow's. B0's hold figure is with
+B0's 10 ps hold uncertainty. Record r06 covers the testbench work on the
+mutant bar, which changed no layout. Records r09, r10, r12, r13 and r14
+cover the release runs. Release 1.1's run, the run of da5f6b3 (stopped in
+the derivative's sign-off) and release 1.2's run rebuilt release 1.0's
+layouts with the same SHA-256, so run 13 and its B0 appear four times, and
+release 1.2's run rebuilt the derivative's C10 with its SHA-256. Run 14 and
+C11 are the first layouts of the mended RTL of release 1.3, and run 15 and
+C12 lay it out with the clock tree stage of release 1.4.
 
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 run   commit               stage reached   WNS (ps)  TNS (ns)   hold (ps)   overflow  DRC    area um2   record
@@ -46,6 +47,9 @@ C10   1dfb4d9              release 1.2     +18.5     0.0        +6.2        0   
 14    7f44b8b              release 1.3     +17.0     0.0        +8.7        0         0      32,236     r13_release_1_3.rst
 B0    7f44b8b, ECO of 14   release 1.3     +17.0     0.0        +3.7        0         0      32,236     r13_release_1_3.rst
 C11   7f44b8b              release 1.3     +16.2     0.0        +5.8        0         0      33,816     r13_release_1_3.rst
+15    86ba132              release 1.4     +19.3     0.0        +8.4        0         0      31,829     r14_release_1_4.rst
+B0    86ba132, ECO of 15   release 1.4     +19.3     0.0        +3.4        0         0      31,832     r14_release_1_4.rst
+C12   86ba132              release 1.4     +17.4     0.0        +5.6        0         0      32,671     r14_release_1_4.rst
 ====  ===================  ==============  ========  =========  ==========  ========  =====  =========  =================
 
 Runs C1 to C10 are the compact derivative's, on its own core of 180.036 x

@@ -11,7 +11,7 @@ per cycle in each direction at 1.41 GHz. The block is one flat level,
 
 <img src="doc/images/arete_dm_floorplan.png" width="280" alt="arete_dm floorplan">
 
-The picture is A0 of release 1.3 (run 14, `make final`): the 24 SRAMs
+The picture is A0 of release 1.4 (run 15, `make final`): the 24 SRAMs
 (outlined) in a 3 x 4 grid of lane tiles on a 193.752 x 271.350 um core,
 registers and clock gates coloured by lane (twelve colours) and by unit
 (forward top table blue, inverse top table purple, TX units orange, RX units
@@ -22,45 +22,45 @@ Each unit is drawn where the placer left it. The regions of the
 implementation plan (Floorplan) were only its starting places, and the plan
 gives where each unit ended.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 7f44b8b. It mends four faults of the RTL that
-tests against the interface specification found (a snapshot with a clear
-lost events, a soft reset withdrew a beat waiting at an output, an AXI
-offer withdrawn by a reset still acted, and three AXI resets made the next
-transfer take the old response), adds a test for each to the top-level
-testbench, and adds B0's own check that its macros and power grid are
-A0's. One `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` from a
-clean checkout of it built A0 (run 14) from synthesis to the GDS, signed it
-off, made B0 by the ECO on A0's routed database and signed that off, then
-built the compact derivative (layout C11) from synthesis to the GDS and
-ran its sign-off, each in both modes (`func` and `shift`, SS, TT and FF
-with extracted parasitics) with the release bars, and ran each
-configuration's own checks. It took 241 minutes. The run is recorded in
-`runs/r13_release_1_3.rst`, and the commits after 7f44b8b change
-documents and records only.
+Release 1.4 is commit 86ba132. It lays out the RTL of release 1.3 again
+with two new steps in the clock tree stage, which bring the AXI registers
+to the core registers' mean clock arrival and keep hold padding off the
+core reset path that the divider's paths share, and with the repair behind
+the tree pricing area above a near miss. It also adds three cases to the
+`axil_withdrawn` test. One `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=10` from a clean checkout of it built A0 (run 15) from
+synthesis to the GDS, signed it off, made B0 by the ECO on A0's routed
+database and signed that off, then built the compact derivative (layout
+C12) from synthesis to the GDS and signed it off, each in both modes
+(`func` and `shift`, SS, TT and FF with extracted parasitics) with the
+release bars, and ran each configuration's own checks. It took 254
+minutes. The run is recorded in `runs/r14_release_1_4.rst`, and the
+commits after 86ba132 change documents and records only.
 
 | configuration | what it is | verdict |
 |---|---|---|
-| A0 | the layout of the flow, 114,442 placed instances | **SIGNOFF PASS** (release); every own check passes except the AXI clock offset |
-| B0 | A0 with 10 ps hold uncertainty and a 75 ps data transition limit, by a 10-cell ECO | **SIGNOFF PASS** (release); every own check passes except the AXI clock offset |
-| compact | the same RTL in a die of 47,287 um2 under B0's limits from its first layout, with 48 groups of spare gates, 118,472 placed instances | **SIGNOFF FAIL** (release): 28 groups pass, the record check fails on cell area; own checks fail on utilization (74.5% against its own 70.4%), utilization per tile (81.2% in tile 10) and the AXI clock offset |
+| A0 | the layout of the flow, 114,410 placed instances | **SIGNOFF PASS** (release); every own check passes |
+| B0 | A0 with 10 ps hold uncertainty and a 75 ps data transition limit, by a 44-cell ECO | **SIGNOFF PASS** (release); every own check passes |
+| compact | the same RTL in a die of 47,287 um2 under B0's limits from its first layout, with 48 groups of spare gates, 119,732 placed instances | **SIGNOFF PASS** (release); own checks fail on utilization alone (72.0% against its own 70.4%), which its floorplan check also reads |
 
-`make` exited with status 2. A0's and B0's sign-off runs passed, the
-derivative's failed its record check alone, and own checks fail on the AXI
-clock offset of the implementation plan in all three and on the
-derivative's utilization limits (see What is closed and open). Every other
-own check passed. The final DEFs have the SHA-256 81bc8062... (A0),
-f5e49361... (B0) and 417e252c... (the derivative's C11).
+`make` exited with status 2. A0's and B0's sign-off runs and own checks
+passed, and the derivative's sign-off passed with the release bars, while
+its own utilization check failed. The final DEFs have the SHA-256
+5da854ac... (A0), 88da6f55... (B0) and fbc443ff... (the derivative's C12).
+The clone had no locked files beside it when A0's sign-off ran, so that run
+gave its lock check N/A; `signoff run --only lock` passed it afterwards,
+and B0's and the derivative's runs passed it (record r14).
 
 Afterwards, in the run's build, `make equivalence equivalence-b0` proved
 A0's and B0's final netlists equal to the RTL and B0's to A0's, and `make
 views` wrote the hand-off folders of all three; the derivative's proof ran
 inside `make signoff`.
 
-Releases 1.0 to 1.2 (commits 71c33d5, 6065fe7 and 1dfb4d9, records r09,
-r10 and r12) held the RTL before the mend, with A0 run 13, its B0 and,
-from release 1.2, the derivative's C10.
+Releases 1.0 to 1.3 (commits 71c33d5, 6065fe7, 1dfb4d9 and 7f44b8b,
+records r09, r10, r12 and r13) held A0 run 13 and later run 14, their B0
+and, from release 1.2, the derivative's C10 and C11.
 
 **RTL freeze.** The RTL is frozen with the outline of the implementation
 plan (Floorplan): a core of 193.752 x 271.350 um (1.40:1) in a die of
@@ -74,49 +74,46 @@ The compact derivative `arete_dm_compact` is the same RTL laid out again
 for a cost-down DSP, in a die of 184.356 x 256.5 um (47,287 um2, 13.4% less
 than A0's 54,602.5 um2, under the goal of 47,400 um2), under B0's limits
 from its first layout and with 48 groups of spare gates (implementation
-plan, Compact derivative). Its settings are those of C10 (record r11),
-and its layout in release 1.3 is C11. The release run's sign-off of C11
-with the release bars passed 28 groups and failed the record check alone:
-C11's cell area of 20,910 um2 lies 5.5% above the 19,812 um2 that C10
-recorded, beyond its 2% band. The derivative is therefore **not signed
-off** at release 1.3. Its figure has since been recorded, so the next
-whole sign-off of the derivative compares with it. Its utilization after
-routing is 74.5%, over its own limit of 70.4%, and two tiles pass the 80%
-limit of the region check, which stays open (below).
+plan, Compact derivative). Its settings are those of C10 (record r11), and
+its layout in release 1.4 is C12. The release run signed C12 off with the
+release bars (**SIGNOFF PASS**, 29 groups). Its utilization after routing
+is 72.0%, over its own limit of 70.4%, so its own utilization and floorplan
+checks fail; its worst tile is at 77.9% (tile 10) against the region
+check's 80%.
 
 ## Targets and results
 
-Figures of A0, B0 and the derivative come from the release 1.3 run
-(commit 7f44b8b, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` on
-a clean clone, record r13) unless the last column names another source;
+Figures of A0, B0 and the derivative come from the release 1.4 run
+(commit 86ba132, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` on
+a clean clone, record r14) unless the last column names another source;
 `runs/` describes every run. Sign-off figures are from `signoff run` at SS
 with OCV (hold also at FF). B0 and the derivative have A0's RTL, so the
 function figures are the same for all three.
 
-| target | limit | A0 (run 14) | B0 (ECO of run 14) | compact (C11) | source |
+| target | limit | A0 (run 15) | B0 (ECO of run 15) | compact (C12) | source |
 |---|---|---|---|---|---|
 | TX and RX throughput | at least 38.4 amplitudes/cycle | 38.40, 38.40 | same RTL | 38.40, 38.40 | sign-off bench, workload run |
 | TX and RX latency | at most 30 cycles | 30, 30 | same RTL | 30, 30 | sign-off bench, latency run |
 | line and branch coverage | at least 90% | 97.3%, 94.5% | same RTL | 97.3%, 94.5% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30), 85% (17 of 20) | 87% (26 of 30), 85% (17 of 20) | 87%, 85% | sign-off mutants |
-| setup at 709 ps, SS, OCV, 21 ps | WNS at least 0 | +17.0 ps (shift +1.97 ns) | +17.0 ps (shift +1.97 ns) | +16.2 ps (shift +1.97 ns) | sign-off slack |
-| hold, all corners | WNS at least 0 at 5 ps (A0), 10 ps (B0, compact) | +8.7 ps at FF | +3.7 ps at FF, at 10 ps | +5.8 ps at FF, at 10 ps | sign-off slack |
+| setup at 709 ps, SS, OCV, 21 ps | WNS at least 0 | +19.3 ps (shift +1.97 ns) | +19.3 ps (shift +1.97 ns) | +17.4 ps (shift +1.97 ns) | sign-off slack |
+| hold, all corners | WNS at least 0 at 5 ps (A0), 10 ps (B0, compact) | +8.4 ps at FF | +3.4 ps at FF, at 10 ps | +5.6 ps at FF, at 10 ps | sign-off slack |
 | data transition | 100 ps (A0), 75 ps (B0, compact) | passed | passed at 75 ps | passed at 75 ps | sign-off electrical |
 | router DRC, LVS, DRC deck | 0, match, no class beyond a stock block's | 0, passed, passed (112 of 560 windows) | 0, passed, passed (112 of 560 windows) | 0, passed, passed (99 of 494 windows) | sign-off routing, lvs, drc |
-| static IR drop | at most 3% | 2.22% | 2.22% | 2.73% | sign-off ir; SRAM power estimated |
-| power, workload at SS | reported | 172.2 mW | 172.2 mW | 174.9 mW | sign-off power; SRAM power estimated |
+| static IR drop | at most 3% | 2.21% | 2.21% | 2.72% | sign-off ir; SRAM power estimated |
+| power, workload at SS | reported | 170.8 mW | 170.8 mW | 174.0 mW | sign-off power; SRAM power estimated |
 | die area | at most 54,603 um2 (A0, B0), 47,400 um2 (compact) | 54,602.5 um2 | 54,602.5 um2 | 47,287.3 um2 | sign-off placement |
-| insertion delay | 380 ps (450 through the divider) | 330.5 ps core, 274.6 ps AXI | 330.5 ps core, 274.6 ps AXI | 333.6 ps core, 282.6 ps AXI | own clock check |
-| clock skew | 60 ps | 40.4 ps core, 6.8 ps AXI | 40.4 ps core, 6.8 ps AXI | 35.0 ps core, 6.9 ps AXI | own clock check |
-| clock transition | 60 ps | 52.9 ps | 52.9 ps | 48.1 ps | own clock check |
-| AXI clock offset from the core mean | 30 ps | **-35.4 ps registers, open**, -28.1 ps `axil_aclk` | **-35.4 ps, open**, -28.1 ps | **-33.4 ps, open**, -28.6 ps | own clock check |
-| spare flop clock from its tile's mean | 30 ps (compact) | n/a | n/a | 10.3 ps, 48 spare flops | own clock check |
-| SLVT share | at most 35% of cells | 22.8% | 22.8% | 21.2% | own Vt check |
-| hold buffers | under 7% of cell area | 1.59% (3,688 buffers) | 1.59% | 1.72% (4,334 buffers) | own Vt check |
-| utilization | 62% at RTL freeze (A0, B0), 70.4% (compact) | 61.3% | 61.3% | **74.5%, open** | own utilization check |
-| utilization per tile and band | at most 80% | 65.6% (tile 6) | 65.6% | **81.2% (tile 10), open** | own region check |
-| placed instances | about 85,000 (estimate) | 84,748 synthesized, 114,442 placed | 114,447 placed | 84,748 synthesized, 118,472 placed | flow, sign-off placement |
-| B0 changes | at most 3% of A0's instances (3,433) | n/a | 10 (5 added, 5 resized); sign-off: 5 added, 5 resized, 0 moved | n/a | own count, sign-off frozen |
+| insertion delay | 380 ps (450 through the divider) | 333.9 ps core, 310.3 ps AXI | 333.9 ps core, 310.3 ps AXI | 336.9 ps core, 302.2 ps AXI | own clock check |
+| clock skew | 60 ps | 43.3 ps core, 7.6 ps AXI | 43.3 ps core, 7.6 ps AXI | 37.0 ps core, 6.4 ps AXI | own clock check |
+| clock transition | 60 ps | 55.8 ps | 55.8 ps | 48.1 ps | own clock check |
+| AXI clock offset from the core mean | 30 ps | -2.5 ps registers, +4.3 ps `axil_aclk` | -2.5 ps, +4.3 ps | -12.4 ps, -6.1 ps | own clock check |
+| spare flop clock from its tile's mean | 30 ps (compact) | n/a | n/a | 10.7 ps, 48 spare flops | own clock check |
+| SLVT share | at most 35% of cells | 14.6% | 14.6% | 18.9% | own Vt check |
+| hold buffers | under 7% of cell area | 1.56% (3,560 buffers) | 1.56% | 1.86% (4,387 buffers) | own Vt check |
+| utilization | 62% at RTL freeze (A0, B0), 70.4% (compact) | 60.5% | 60.5% | **72.0%, open** | own utilization check |
+| utilization per tile and band | at most 80% | 64.2% (tile 6) | 64.2% | 77.9% (tile 10) | own region check |
+| placed instances | about 85,000 (estimate) | 84,748 synthesized, 114,410 placed | 114,443 placed | 84,748 synthesized, 119,732 placed | flow, sign-off placement |
+| B0 changes | at most 3% of A0's instances (3,433) | n/a | 44 (33 added, 11 resized); sign-off: 33 added, 11 resized, 2 moved | n/a | own count, sign-off frozen |
 | B0 macros and power grid | as A0's | n/a | 24 of 24 macros, 32,548 segments and 89,808 vias on 16 layers as A0's | n/a | own frozen check |
 | scan shift | every chain | 32 of 32 chains | 32 of 32 chains | 32 of 32 chains, spare flops on them | own scan shift |
 | four-state power-on | no unknown control output | 0 unknown cycles in 3 orders | 0 unknown cycles in 3 orders | 0 unknown cycles in 3 orders | own four-state run |
@@ -129,41 +126,43 @@ rebuilds some logic. The implementation plan (Units, Size) and run record
 r07 break the count down.
 
 The power is mostly the SRAMs'. Sign-off's figure at SS on the workload
-run splits as follows, in the release 1.3 run. The first two rows are sums
+run splits as follows, in the release 1.4 run. The first two rows are sums
 over sign-off's per-instance power table (`power/instances.tsv` in its
 folder, column `total_w`), and sign-off adds the third from the
 specification's per-macro figures.
 
 | part of sign-off's power, mW | A0 and B0 | compact |
 |---|---|---|
-| standard cells | 17.9 | 20.6 |
+| standard cells | 16.5 | 19.7 |
 | 24 SRAMs, power of their Liberty at the workload (3.93 mW a macro) | 94.3 | 94.3 |
 | 24 SRAMs, the specification's 3.0 mW per `fakeram_256x64` and 2.0 mW per `fakeram7_256x32` | 60.0 | 60.0 |
-| total | 172.2 | 174.9 |
+| total | 170.8 | 174.0 |
 
 The SRAM Liberty is a typical-only black box, and nearly all of its power is
 a fixed 1.345 pJ at each clock edge, whether the SRAM is read or not. The
 SRAMs are therefore counted at 154.3 mW, about 2.6 times the 60 mW that the
-specification assumes for them. The IR drops of 2.22% (A0, B0) and 2.73%
+specification assumes for them. The IR drops of 2.21% (A0, B0) and 2.72%
 (compact) are computed with that current, so they are estimates as the
 power is.
 
 ## What is closed and open
 
-Closed at release 1.3: the specification and plan (`doc/`), the reference
+Closed at release 1.4: the specification and plan (`doc/`), the reference
 model and test cases, the RTL of every unit with the four mends of record
-r13, the top-level testbench with twelve runs (the four tests of the mends
+r13, the top-level testbench with twelve runs (the tests of those mends
 run inside the `resets` and `control` runs, because sign-off allows at most
-twelve), coverage, the mutant bar (26 of 30 caught), the formal proofs
-(counter saturation, the AXI quiet register behind the one multicycle
-path, at most one new top request a cycle at each top arbiter, and the
-register lock that both arbiter proofs rely on), the constraints by mode,
-the flow from synthesis to GDS, the B0 ECO with its own check of the
-frozen macros and power grid, and its sign-off, the compact derivative's
-flow, the equivalence proofs of all three netlists, the hand-off views of
-all three configurations, and every own check except the AXI clock offset
-in all three and the derivative's utilization and utilization per tile.
-`signoff/pending` lists these misses under keys of the project's own.
+twelve, and each fails on the RTL before its mend), coverage, the mutant
+bar (26 of 30 caught), the formal proofs (counter saturation, the AXI quiet
+register behind the one multicycle path, at most one new top request a
+cycle at each top arbiter, and the register lock that both arbiter proofs
+rely on), the constraints by mode, the flow from synthesis to GDS with the
+clock tree stage that brings the AXI registers to the core registers'
+mean, the B0 ECO with its own check of the frozen macros and power grid,
+and its sign-off, the compact derivative's flow, the equivalence proofs of
+all three netlists, the hand-off views of all three configurations, and
+every own check except the derivative's utilization, which its floorplan
+check also reads. `signoff/pending` lists that miss under a key of the
+project's own.
 
 The derivative (record r11) added to the flow its settings, per-axis SRAM
 halos, placement fences, the balancing step, spare gates, the port buffer
@@ -172,23 +171,17 @@ own checks of utilization per tile and band and of the spare flops' clock.
 A0's settings give nothing of these. `make ci` runs A0's and the
 derivative's flows through detailed routing with their early checks and
 equivalence proofs; `.ci/run` on a clean clone with an empty HOME passed
-on 9476af2 in 63 minutes, before the mends.
+on 9476af2 in 63 minutes, before the mends, and has not been run on this
+commit.
 
 Open, and known weaknesses:
 
-- The derivative is not signed off at release 1.3. Its sign-off in the
-  release run passed every group but the record check, which found C11's
-  cell area 5.5% above C10's recorded figure (20,910 against 19,812 um2).
-  The figure is now recorded (`runs/signoff.csv`), and a whole sign-off of
-  the derivative with the release bars has not been run since.
-- The AXI registers' clock arrives 35.4 ps before the core registers' mean
-  in A0 and B0 (run 14) and 33.4 ps in the derivative, against the
-  plan's 30 ps (run 13 gave 25.2 ps). The tree builder balances the core
-  and AXI clocks each on its own, and nothing in the flow brings the AXI
-  tree back to the core mean, so the offset follows the builder's choices
-  for each netlist. Sign-off's timing between the two clocks passes in
-  every mode and corner. A delay on the divider's feed or padding at the
-  AXI tree's root was not tried (record r13).
+- The derivative's utilization is 72.0% after routing (C12), over its own
+  limit of 70.4%, so its utilization and floorplan checks fail; its worst
+  tile is at 77.9% (tile 10) against the region check's 80%. The outline
+  was sized on A0's cells, and B0's limits from the first layout cost about
+  850 um2 more (hold at 10 ps and the last slew repair to 75 ps; record
+  r11). The die area goal of 47,400 um2 is met.
 - Four mutants survive. Survivor 8 keeps the length error counter's low
   carry at 0 and shows only after 2**24 length errors, survivor 18 is
   shown unreachable by the forward arbiter proof, survivor 24 is shown
@@ -199,27 +192,19 @@ Open, and known weaknesses:
   show that the lock does so (record r06, attempt 6). The top
   level's busy wiring into the registers, with its one flop, was read and
   not proved, and no proof covers the AXI slave.
-- The read half of the `axil_withdrawn` test passes on the RTL before the
-  mend as well. That RTL raised `axil_rvalid` for a read that an AXI reset
-  withdrew before its handshake, but the read half misses the timing at
-  which it did so. Only its write half fails before the mend (record r13).
+- The read half of the `axil_withdrawn` test fails before the mend on
+  misaligned reads only, which the slave answers by itself. A withdrawn
+  read of a register waits on the core longer than the AXI reset takes to
+  reach the slave, so on the RTL before the mend it showed nothing at the
+  ports (record r14).
 - The planned clock trunk and H-tree were not built. The tree builder's
   tree meets the specification's clock targets, as the plan's Clock tree
   section records, but its gated sub-trees are balanced only coarsely.
-  `make pair-skew` found about 60 ps between the inverse engine's field
-  registers and its position registers in run 13 and C10 (late launch,
-  early capture); it was not run on run 14 or C11. A capture skew step,
-  tried on the derivative and not released, closed the worst lane's gap by
-  3.2 ps only (record r12).
-- The derivative's utilization is 74.5% after routing, over its own
-  limit of 70.4%, so its utilization and floorplan checks fail, and tiles 2
-  and 10 reach 80.3% and 81.2% against the region check's 80%. C11 has
-  1,098 um2 more cells than C10, and A0's run 14 349 um2 more than run 13,
-  with SLVT shares of 21.2% and 22.8% against 18.5% and 16.5%; the cause
-  in the new netlist was not traced. The outline
-  was sized on A0's cells, and B0's limits from the first layout cost about
-  850 um2 more (hold at 10 ps and the last slew repair to 75 ps; record
-  r11). The die area goal of 47,400 um2 is met.
+  `make pair-skew` on OpenROAD's extraction of the final layouts finds up
+  to 52.7 ps (run 15) and 61.9 ps (C12) between the inverse engine's field
+  registers and its position registers (late launch, early capture). A
+  capture skew step, tried on the derivative and not released, closed the
+  worst lane's gap by 3.2 ps only (record r12).
 - In the derivative, as in A0, the placer spreads each lane beyond its
   tile, and the SRAM address registers do not sit at the SRAM pins.
 - The repair on extracted wires after detailed routing has no plain
@@ -227,8 +212,8 @@ Open, and known weaknesses:
   `tools/` leaves it out.
 - The SRAMs have typical views and no layout, so their timing, power and IR
   drop are estimates and they are black boxes in LVS and DRC. The DRC deck
-  ran on 112 of A0's and B0's 560 windows and on 99 of the derivative's
-  494.
+  ran on 112 of A0's and B0's 560 windows and on 99 of the
+  derivative's 494.
 
 ## Using the repository
 
