@@ -192,11 +192,6 @@ Open, and known weaknesses:
   show that the lock does so (record r06, attempt 6). The top
   level's busy wiring into the registers, with its one flop, was read and
   not proved, and no proof covers the AXI slave.
-- The read half of the `axil_withdrawn` test fails before the mend on
-  misaligned reads only, which the slave answers by itself. A withdrawn
-  read of a register waits on the core longer than the AXI reset takes to
-  reach the slave, so on the RTL before the mend it showed nothing at the
-  ports (record r14).
 - The planned clock trunk and H-tree were not built. The tree builder's
   tree meets the specification's clock targets, as the plan's Clock tree
   section records, but its gated sub-trees are balanced only coarsely.
