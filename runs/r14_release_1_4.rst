@@ -197,12 +197,27 @@ Afterwards, in the release build, ``make equivalence equivalence-b0``
 proved A0's final netlist equal to the RTL and B0's equal to A0's and to
 the RTL. ``make views`` wrote the hand-off folders of all three.
 
+Later, on the same build and layouts (final DEFs with the SHA-256 above),
+``signoff run CONFIG --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions -j 12``
+ran for A0, B0 and the derivative, one after another (08:14-10:29 UTC on
+2026-12-23, 48, 44 and 43 minutes). Sign-off refuses ``--record`` together
+with ``--release``, and ``--only`` with ``--release``, so these runs are
+without the release bars. Each passed its 8 checks (SIGNOFF PARTIAL) and
+wrote its 18 main figures to ``runs/signoff.csv``; all 54 equal those of
+the release sign-off reports above. A first try that ran the three side
+by side at ``-j 5`` ran out of memory (the kernel killed four of their
+processes) and was stopped; nothing of it was recorded.
+
 Not run or not checked
 ----------------------
 
-* Only the cell areas in ``runs/signoff.csv`` come from the layouts of
-  release 1.4 (``--only placement --record``); its other A0 and B0 figures
-  are still release 1.0's run 13, which the record check found within 2%.
+* The release sign-off runs compared their figures with the
+  ``runs/signoff.csv`` of 86ba132, which held run 13's figures for A0 and
+  B0 and C10's for the derivative, but for C12's cell area; the record
+  check found them within 2%. After the run, ``--only placement --record``
+  renewed A0's and B0's cell areas, and the runs above renewed every
+  figure of the three.
 * ``.ci/run`` was not run on 86ba132.
 * ``make pair-skew`` ran on OpenROAD's own extraction of the final layouts
   (dev build, same SHA-256), not on sign-off's: up to 52.7 ps in run 15
